@@ -1,0 +1,249 @@
+Rename and retire partition: design plan
+========================================
+
+``rename_retire`` is the rename and retire partition of an eight-wide
+out-of-order server core. It renames one group of up to eight micro-ops per
+cycle through a map table of 64 architectural registers, allocates their
+physical tags from eight free-list banks, tracks which tags are still being
+written, records every group in one row of a reorder buffer, and retires one
+finished row per cycle. On a branch redirect or an exception it walks the
+reorder buffer backwards and restores the map. A control ring on its own
+clock reads the event counters and sets the configuration.
+
+The block is one flat level on ASAP7 at 1.2 GHz at the slow corner (SS,
+0.63 V, 100 C). Its ports, formats and the rules at its boundary are in the
+interface description; this page specifies how the block meets them.
+
+Sizing
+------
+
+The window W is the number of reorder-buffer entries. It is a parameter of
+the top module, accepted from 192 to 512 in steps of 64, and 512 here.
+
+=============================  =============  ===========
+quantity                       rule           W = 512
+=============================  =============  ===========
+reorder-buffer rows            W / 8          64
+physical registers P           64 + 5W/8      384
+tags in each free-list bank    5W/64          40
+completion entries             W              512
+full walk                      W / 8 cycles   64 cycles
+macros                         16             fakeregfile_64x64
+=============================  =============  ===========
+
+Rows past W/8 in the macros are never addressed. The cell count taken at the
+first synthesis is in the section Size below.
+
+Clocks
+------
+
+============  ==========  ======================================================
+clock         period      registers
+============  ==========  ======================================================
+core_clk      833.3 ps    rename, reorder buffer, retire, event counters
+ring_clk      10 ns       ring node and configuration, asynchronous to core_clk
+============  ==========  ======================================================
+
+The two clocks cross in three places only: the two configuration bits
+(ring to core, two-stage synchronizers), the snapshot request (ring to core)
+and the snapshot acknowledge (core to ring), each through the synchronizer
+wrapper. The snapshot data is held stable by the handshake and captured in
+the ring domain only after the synchronized acknowledge is seen.
+
+In the shift mode both clocks run at 10 ns and ``scan_en`` is 1. Setup
+uncertainty is 25 ps and hold uncertainty 8 ps in both modes.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are synchronous and active low. Each acts
+only on its own domain.
+
+The core reset must be at least 64 ``core_clk`` cycles (53 ns) long. One
+cycle clears every core register, but a reset must also let a pending ring
+capture finish before the snapshot register can be reloaded. The snapshot
+data register has no reset and is loaded only when a new request is seen.
+After the acknowledge rises, the ring side captures the data within three
+``ring_clk`` cycles (two synchronizer stages and the capture edge, 30 ns).
+A core reset that starts in that window drops the acknowledge, and when it
+ends the core side may see the still-high request as new and reload the
+register. With 64 cycles (53 ns) of reset, the capture has finished before
+that reload. The request synchronizer's two stages (2 cycles) are covered as
+well.
+
+The ring reset must be at least 4 ``ring_clk`` cycles (40 ns). It clears the
+ring registers in one cycle; the core side needs three ``core_clk`` cycles
+(2.5 ns) to see the request fall, and the ring side's acknowledge
+synchronizer two ``ring_clk`` cycles to follow the core.
+
+Every clock gate's enable includes its domain's reset (``enable |
+!rst_n``), so registers behind a closed gate still take their reset.
+
+Rename pipeline
+---------------
+
+=======  ===============================================================
+stage    work
+=======  ===============================================================
+R0       input register and skid buffer; a group is accepted when
+         ``dec_valid`` and ``dec_ready`` are high
+R1       map-table read with intra-group bypass, free-list pops, map
+         writes (the latest slot wins), busy bits set for the new tags,
+         row allocated, entry valid bits set
+R2       busy-table read for the sources, registered completions applied;
+         rename and retire records written into the macros
+R3       output register and skid buffer towards dispatch
+=======  ===============================================================
+
+A group accepted in cycle t is in R0 in t + 1, leaves R1 at the end of t + 1,
+is in R2 in t + 2 and on the ``dis_`` port in t + 3.
+
+A group leaves R1 (``advance``) when it is valid and
+
+* for every slot with ``dst_valid``, the slot's free-list bank is not empty,
+* a reorder-buffer row is free,
+* R2 is empty or moves on in this cycle (the output skid buffer is empty),
+* no walk is pending or running and no recovery was seen in this cycle,
+* ``rename_hold`` is clear.
+
+Every term comes from a register, so ``advance`` is a short function of
+registered state. R0 and its skid buffer keep ``dec_ready`` a register
+(``dec_ready`` is the complement of the skid buffer's valid bit).
+
+Map table
+  64 entries of 9 bits, reset to tag r for register r. 24 read ports (two
+  sources and the old destination of each slot) read the registered table.
+  Intra-group bypass: a source or old destination of slot s takes the new tag
+  of the latest slot j < s with ``dst_valid`` and the same destination
+  register, else the table. Write ports: one per slot; in rename the latest
+  slot to a register wins, in the walk the oldest. Entry a is behind a clock
+  gate enabled by its write enable.
+
+Free list
+  Eight banks, each a circular buffer of 5W/64 tags with a count, one pop at
+  R1 and one push (retire or walk) per cycle. Bank s resets to the tags
+  64 + s + 8k for k = 0 to 5W/64 - 1, with the smallest at the head. A bank
+  never overflows, because its count is its reset count less the slot-s
+  destinations in flight.
+
+Busy table
+  One bit per physical register, reset clear. Eight set ports from R1 (new
+  tags), eight clear ports from the registered completions; a set wins over a
+  clear. 16 read ports in R2, whose results are updated by the completions
+  registered in the same cycle. The table is gated in groups of eight bits.
+
+Output stage
+  R3 and a skid buffer. Each cycle the sources' busy bits in R2, R3 and the
+  skid buffer are cleared where their tag equals the tag of a completion
+  registered at the pins in the previous cycle, which gives the busy rule of
+  the interface (completions up to t - 2). ``dis_ready`` picks between R3 and
+  the skid buffer in the same cycle; R2 moves on only while the skid buffer
+  is empty.
+
+Reorder buffer
+--------------
+
+Eight banks, one for each slot. Each bank has two ``fakeregfile_64x64``
+macros behind the memory wrapper:
+
+=================  ========================================================
+record             fields (bits)
+=================  ========================================================
+rename record      dst_valid (1), dst (6), new tag (9), old tag (9)
+retire record      class (4), lq (6), sq (6), branch (5), pc (21)
+=================  ========================================================
+
+Every macro write is made at rename, in the cycle that the group spends in
+R2, from write registers loaded when the group leaves R1; the write happens
+once even if R2 then waits. The macros are read at the head row by retire and
+at the walk row by the walk; both use the read port, so retire stops while a
+walk runs. Each macro's read data is registered before use.
+
+In flops, for every entry: valid, done, exception and redirect. Valid is set
+when the group leaves R1 (for its valid slots) and cleared by retire and by
+the walk; done, exception and redirect are cleared at allocation and set by
+completions. The head and tail row pointers have one extra bit to tell a full
+buffer from an empty one.
+
+Completion
+  The eight ports are registered at the pins. In the next cycle each sets
+  done, exception and redirect of its entry and clears the busy bit of its
+  tag, except a completion that is younger than a redirect registered in the
+  same cycle, which is dropped. An assertion fails on a completion of an
+  entry that is not live or that is younger than the target of a running
+  walk.
+
+Retire
+  Three stages. A: the read row is the next row to retire; it is ready when
+  it is allocated and every live entry is done, or when the first live entry
+  that raised an exception has only done live entries ahead of it in the row.
+  A ready row is read from both macros of every bank. B: the read data is
+  registered. C: the row's live entries older than any exception and any
+  walk target commit; their old tags are pushed into their banks and their
+  valid bits cleared, and the commit port registers are loaded. The head
+  advances when no live entry is left behind. A, B and C overlap, so one row
+  retires every cycle.
+
+Exceptions
+  Stage C that finds an exception reports it with the commit of the older
+  entries and stops retire. The request is delayed by one register so that
+  recovery starts exactly as for a redirect presented in the report's cycle,
+  with the excepting entry included in the walk.
+
+Recovery walk
+  A redirect (or an exception request) sets the walk target: the entry and
+  whether it is itself restored. A request for an entry older than the
+  current target replaces it, and any other is ignored. In the cycle after
+  the request is registered, no group leaves R1, and R0, its skid buffer, R2,
+  R3 and the output skid buffer are emptied. The group that left R1 in the
+  request's own cycle writes its macros in the next, so the walk's first
+  read is issued two cycles after the request is registered.
+
+  The walk reads the rows from the tail back to the target's row, one row
+  per cycle. In the cycle after the read data is registered, each entry of
+  the row that is still valid and younger than the target (or the target
+  itself, for an exception) is restored: its old tag is written into the map
+  (the oldest slot wins within a row, and older rows are restored later, so
+  the oldest write wins overall), its new tag is pushed into its bank, and
+  its valid bit is cleared. Because restore uses the live valid bits, an
+  entry is never restored twice, even when an older request makes the walk
+  read a row again. When the last row is done, the tail is set to the row
+  after the target's row (or to the target's row, if the walk emptied it),
+  and rename resumes.
+
+  With a redirect at the pins in cycle c: c + 1 the request is seen, c + 2
+  the first read, c + 3 data registered, c + 4 first restore; row N is
+  restored in c + N + 3, the first group leaves R1 in c + N + 4 and is on the
+  port in c + N + 6, within the limit of N + 8.
+
+Control ring node
+-----------------
+
+The ring word is registered at the input and at the output, so a word takes
+one ``ring_clk`` cycle through the node. Configuration (CONTROL) and the
+snapshot control sit on ``ring_clk``. The eight event counters sit on
+``core_clk``, each behind a clock gate enabled by its increment. A snapshot
+request is a four-phase handshake: the ring raises the request with the
+counter number held stable, the core loads the snapshot register in the cycle
+in which it sees the request rise and raises the acknowledge in the next, the
+ring captures the snapshot on the edge at which it sees the acknowledge, drops
+the request, and waits for the acknowledge to fall.
+
+Clock gating
+------------
+
+Every register group with an enable is clocked through the clock-gate wrapper,
+placed at the leaf beside its registers. The test enable is ``scan_en``, and
+every enable includes the domain's reset. No gate stands between the root and
+the map table, busy table or walk registers other than these leaf gates.
+Registers that load in every cycle (pointers, stage valid bits) are not gated.
+At least 92% of all flip-flops are behind a gate whose enable is not constant.
+
+Test
+----
+
+Full scan with 16 chains. Chains 0 to 14 hold the ``core_clk`` registers,
+balanced in length, and chain 15 the ``ring_clk`` registers. No chain mixes
+clocks, so no lockup latch is needed, and no chain ends on a synchronizer's
+first stage. The scan ports are declared in the RTL, with ``scan_out`` tied
+low there.

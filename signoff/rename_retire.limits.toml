@@ -1,0 +1,99 @@
+# rename and retire partition, the specification's limits
+kind = "block"
+kit = "asap7"
+
+# planned size 85,000 cells; this is the ceiling, twice the estimate
+cells = 170000
+
+[limits]
+# 3% of the supply at 1.25 times full-load power; static drop is linear in current,
+# so the limit at the full-load workload's own power is 3 / 1.25
+ir_drop_pct = 2.4
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+# every macro is read and written in every cycle of the full-load workload (estimate)
+macro_mw.fakeregfile_64x64 = 1.8
+
+# clocks by mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.8333
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+# functional port budgets by interface
+[[timing.port]]
+name = ["dec_*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["dis_*"]
+modes = ["func"]
+input_ns = [0.0, 0.335]
+output_ns = [0.0, 0.335]
+
+[[timing.port]]
+name = ["exe_*"]
+modes = ["func"]
+input_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = ["cmt_*"]
+modes = ["func"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# resets and test ports in functional mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# neighbouring partitions: a mid-size driver, and a pin with about 25 um of wire
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[goal]]
+figure = "bench_rename_uops_per_cycle"
+min = 7.95
+
+[[goal]]
+figure = "bench_retire_uops_per_cycle"
+min = 7.95
+
+[[goal]]
+figure = "bench_walk_rows_per_cycle"
+min = 1.0
