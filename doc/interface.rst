@@ -45,19 +45,23 @@ reset state. Architectural register r maps to tag r, free-list bank s holds
 the tags 64 + s + 8k for k = 0 to 39 in increasing order, every busy bit is
 clear, the reorder buffer is empty and every event counter is zero. The ring
 node keeps its configuration. A counter snapshot that the ring requested
-before the reset completes after it, with a value counted after the reset.
+when the reset starts still completes. Its value was counted either before
+the reset or after it, depending on whether the acknowledge had already been
+raised.
 
 A reset of the ring domain alone returns the ring registers and the
 configuration to their reset values and abandons any snapshot request. Rename
 and retire go on. The core domain sees the new configuration within three
 ``core_clk`` cycles of the ring registers changing.
 
-While ``core_rst_n`` is low, ``dec_ready``, ``dis_valid``, ``cmt_valid`` and
+From the first ``core_clk`` edge at which ``core_rst_n`` is sampled low until
+it is sampled high again, ``dec_ready``, ``dis_valid``, ``cmt_valid`` and
 ``cmt_exception`` are low, and ``exe_`` inputs and ``dis_ready`` are ignored.
 ``dec_ready`` first rises in the second cycle after ``core_rst_n`` rises, so
 a group presented in the first cycle after reset is taken one cycle later.
-While ``ring_rst_n`` is low, ``ring_out_valid`` is low and ``ring_in_`` words
-are ignored. The first ring word after reset is taken in the first
+From the first ``ring_clk`` edge at which ``ring_rst_n`` is sampled low until
+it is sampled high again, ``ring_out_valid`` is low and ``ring_in_`` words are
+ignored. The first ring word after reset is taken in the first
 ``ring_clk`` cycle in which ``ring_rst_n`` is high.
 
 Port timing
@@ -240,11 +244,15 @@ ring_out_addr      out        8
 ring_out_data      out        32
 =================  =========  =====  =================================================
 
-Every word is passed on one ``ring_clk`` cycle after it arrives. A word whose
+A word presented at the ``ring_in_`` ports in cycle k appears at the
+``ring_out_`` ports in cycle k + 2, because it is registered at the input and
+at the output. A word whose
 ``ring_in_addr[7:4]`` is 5 is addressed to this node. A write to one of the
 node's registers updates it and is passed on unchanged. A read of a register
 of the node is passed on with its data replaced by the register's value; a
-read of an unused address of the node returns zero. Words for other nodes are
+read of an unused address of the node returns zero. A write to SNAP_DATA or to
+an unused address changes nothing and is passed on unchanged. Words for other
+nodes are
 passed on unchanged. While ``ring_out_valid`` is low, the other ``ring_out_``
 fields are zero. There is no flow control: the node accepts a word in every
 cycle.
@@ -276,7 +284,8 @@ The configuration reaches the core domain through synchronizers, within three
 ``core_clk`` cycles.
 
 Event counters, 32 bits each, wrapping, cleared by the core reset, counting on
-``core_clk`` while count_enable is set:
+``core_clk`` while count_enable is set. An event is counted one cycle after it
+happens; once traffic stops, a snapshot returns the exact total.
 
 ======  ===================  ====================================================
 number  name                 increment in each cycle
@@ -360,8 +369,8 @@ squashed; R and the entries older than it are kept.
    squashed entry's new tag goes back to its bank.
 5. The first group accepted in cycle c + 2 or later that renames is presented
    at ``dis_valid`` no later than cycle c + N + 8, where N is the number of
-   rows walked (R's row and every younger row that holds a live entry at
-   cycle c), provided decode presents it by cycle c + N + 3 and dispatch and
+   rows walked (R's row and every younger allocated row, including rows of
+   groups with no valid slot), provided decode presents it by cycle c + N + 3 and dispatch and
    the banks do not stop it. The implementation takes N + 6.
 6. A row commits while a walk runs only for entries older than or equal to R.
 
@@ -393,8 +402,8 @@ Where requests meet
 case                                                    outcome
 ======================================================  ====================================================
 two completions for one entry in one cycle              not allowed; the entry is done, flags are ORed
-completion of an entry and retire of its row            retire uses the done bits registered one cycle
-                                                        before; the row commits one cycle later
+completion of an entry and retire of its row            the completion is seen first; the row commits
+                                                        five or more cycles after it was presented
 busy set and clear of one tag in one cycle              the set wins; a clear of a tag that is being
                                                         allocated cannot occur for a live entry
 rename write and walk write to one map entry            never in one cycle: no group leaves R1 while a

@@ -220,7 +220,7 @@ Control ring node
 -----------------
 
 The ring word is registered at the input and at the output, so a word takes
-one ``ring_clk`` cycle through the node. Configuration (CONTROL) and the
+two ``ring_clk`` cycles through the node. Configuration (CONTROL) and the
 snapshot control sit on ``ring_clk``. The eight event counters sit on
 ``core_clk``, each behind a clock gate enabled by its increment. A snapshot
 request is a four-phase handshake: the ring raises the request with the

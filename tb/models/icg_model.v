@@ -1,0 +1,20 @@
+// for the project's own simulations only, because sign-off makes its own cell models
+/* verilator lint_off DECLFILENAME */
+module ICGx1_ASAP7_75t_L (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
