@@ -1,0 +1,70 @@
+PNR_CONFIG := $(abspath flow/config.mk)
+PNR_WORK := $(abspath build/pnr)
+PNR_RESULTS := $(PNR_WORK)/results/asap7/rename_retire/base
+PNR_NETLIST ?= $(abspath build/synth/rename_retire.v)
+PNR_SDC ?= $(abspath constraints/func.sdc)
+PNR_EXE := /usr/local/bin/laypnr
+
+PNR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(PNR_WORK) \
+	OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
+	-o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+
+PNR_PLATFORM = $(FLOW_HOME)/platforms/asap7
+PNR_LEFS = $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PNR_PLATFORM)/lef/fakeregfile_64x64.lef
+PNR_SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(PNR_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+	$(PNR_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
+
+# A new netlist, constraint or outline restarts the flow at its first
+# stage. The flow's own synthesis never runs.
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(PNR_RESULTS)/1_synth.odb
+
+$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(PNR_RESULTS)/1_synth.odb
+
+$(PNR_WORK)/floorplan.mk: $(PNR_NETLIST) flow/floorplan.py
+	mkdir -p $(@D)
+	python3 flow/floorplan.py --netlist $(PNR_NETLIST) $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(PNR_LEFS))) --output $@
+	rm -f $(PNR_RESULTS)/2_1_floorplan.odb
+
+PNR_INPUTS = $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_WORK)/floorplan.mk
+
+.PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-check pnr-clock pnr-image
+pnr-floorplan: $(PNR_INPUTS)
+	$(PNR_FLOW) floorplan
+pnr-place: $(PNR_INPUTS)
+	$(PNR_FLOW) place
+pnr-cts: $(PNR_INPUTS)
+	$(PNR_FLOW) cts
+pnr-grt: $(PNR_INPUTS)
+	$(PNR_FLOW) grt
+pnr-route: $(PNR_INPUTS)
+	$(PNR_FLOW) route
+pnr-final: $(PNR_INPUTS)
+	$(PNR_FLOW) finish
+
+# openroad cannot read laypnr's databases, so a layout leaves it as DEF
+$(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb
+	echo 'read_db $<; write_def $@' > $(PNR_WORK)/write_def.tcl
+	$(PNR_EXE) -exit $(PNR_WORK)/write_def.tcl
+
+PNR_STAGE ?= 3_place
+
+pnr-check: $(PNR_RESULTS)/$(PNR_STAGE).def
+	python3 scripts/check_floorplan.py --def $< $(addprefix --lef ,$(PNR_LEFS)) \
+	  --config flow/config.mk --config $(PNR_WORK)/floorplan.mk --netlist $(PNR_NETLIST)
+
+pnr-clock:
+	REPORT_LIBS="$(PNR_SLOW_LIBS)" REPORT_DB=$(PNR_RESULTS)/$(PNR_STAGE).odb REPORT_SDC=$(PNR_SDC) \
+	  REPORT_RC=flow/rc.tcl PLATFORM_DIR=$(PNR_PLATFORM) \
+	  $(PNR_EXE) -exit scripts/clock_report.tcl | tee $(PNR_WORK)/clock_report.txt
+
+pnr-image: $(PNR_RESULTS)/$(PNR_STAGE).def
+	LAYOUT_LEFS="$(PNR_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$(PNR_WORK)/$(PNR_STAGE).png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_image.tcl
