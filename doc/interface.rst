@@ -7,15 +7,15 @@ This page gives everything that is seen at its ports and in its control
 registers, in enough detail to build a checking model from it. The internal
 organisation is in the design plan.
 
-All sizes follow from the window W (reorder-buffer entries), which is 512 in
+All sizes follow from the window W (reorder-buffer entries), which is 448 in
 this implementation.
 
 ========================  ===============  ===========
-quantity                  rule             W = 512
+quantity                  rule             W = 448
 ========================  ===============  ===========
-reorder-buffer rows       W / 8            64
-physical registers P      64 + 5W/8        384
-free tags in each bank    5W/64            40
+reorder-buffer rows       W / 8            56
+physical registers P      64 + 5W/8        344
+free tags in each bank    5W/64            35
 reorder-buffer index      row and slot     9 bits
 physical tag                               9 bits
 ========================  ===============  ===========
@@ -42,7 +42,7 @@ the design plan (section Resets).
 
 A reset of the core domain alone returns every ``core_clk`` register to its
 reset state. Architectural register r maps to tag r, free-list bank s holds
-the tags 64 + s + 8k for k = 0 to 39 in increasing order, every busy bit is
+the tags 64 + s + 8k for k = 0 to 5W/64 - 1 in increasing order, every busy bit is
 clear, the reorder buffer is empty and every event counter is zero. The ring
 node keeps its configuration. A counter snapshot that the ring requested
 when the reset starts still completes. Its value was counted either before
@@ -54,11 +54,14 @@ configuration to their reset values and abandons any snapshot request. Rename
 and retire go on. The core domain sees the new configuration within three
 ``core_clk`` cycles of the ring registers changing.
 
-From the first ``core_clk`` edge at which ``core_rst_n`` is sampled low until
-it is sampled high again, ``dec_ready``, ``dis_valid``, ``cmt_valid`` and
-``cmt_exception`` are low, and ``exe_`` inputs and ``dis_ready`` are ignored.
-``dec_ready`` first rises in the second cycle after ``core_rst_n`` rises, so
-a group presented in the first cycle after reset is taken one cycle later.
+``core_rst_n`` is registered at its pin, so it acts one cycle after it is
+sampled. From the second ``core_clk`` edge at which ``core_rst_n`` is sampled
+low until the second edge at which it is sampled high again, ``dec_ready``,
+``dis_valid``, ``cmt_valid`` and ``cmt_exception`` are low, and ``exe_``
+inputs and ``dis_ready`` are ignored. ``dec_ready`` first rises in the third
+cycle in which ``core_rst_n`` is high, so a group presented in the first
+cycle after reset is taken two cycles later.
+
 From the first ``ring_clk`` edge at which ``ring_rst_n`` is sampled low until
 it is sampled high again, ``ring_out_valid`` is low and ``ring_in_`` words are
 ignored. The first ring word after reset is taken in the first

@@ -18,21 +18,20 @@ Sizing
 ------
 
 The window W is the number of reorder-buffer entries. It is a parameter of
-the top module, accepted from 192 to 512 in steps of 64, and 512 here.
+the top module, accepted from 192 to 512 in steps of 64, and 448 here (see Size).
 
 =============================  =============  ===========
-quantity                       rule           W = 512
+quantity                       rule           W = 448
 =============================  =============  ===========
-reorder-buffer rows            W / 8          64
-physical registers P           64 + 5W/8      384
-tags in each free-list bank    5W/64          40
-completion entries             W              512
-full walk                      W / 8 cycles   64 cycles
+reorder-buffer rows            W / 8          56
+physical registers P           64 + 5W/8      344
+tags in each free-list bank    5W/64          35
+completion entries             W              448
+full walk                      W / 8 cycles   56 cycles
 macros                         16             fakeregfile_64x64
 =============================  =============  ===========
 
-Rows past W/8 in the macros are never addressed. The cell count taken at the
-first synthesis is in the section Size below.
+Rows past W/8 in the macros are never addressed.
 
 Clocks
 ------
@@ -57,7 +56,9 @@ Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are synchronous and active low. Each acts
-only on its own domain.
+only on its own domain. ``core_rst_n`` is registered at its pin and the
+registered copy resets the core registers, so the pin keeps its budget of
+half a cycle and the reset tree has a whole cycle.
 
 The core reset must be at least 64 ``core_clk`` cycles (53 ns) long. One
 cycle clears every core register, but a reset must also let a pending ring
@@ -247,3 +248,27 @@ balanced in length, and chain 15 the ``ring_clk`` registers. No chain mixes
 clocks, so no lockup latch is needed, and no chain ends on a synchronizer's
 first stage. The scan ports are declared in the RTL, with ``scan_out`` tied
 low there.
+
+Size
+----
+
+W is set by the synthesized cell count, to the value in its range that comes
+nearest to the planned 85,000 cells. The whole block was synthesized with the
+same script and constraints at each size, 16 macros included:
+
+=====  =======  =========  ===========  =====================================
+W      cells    registers  area (um2)   note
+=====  =======  =========  ===========  =====================================
+384    78,889   10,006     13,957       first RTL
+448    85,382   10,694     14,745       first RTL
+512    90,036   11,358     15,410       first RTL, planned value
+448    81,940   10,696     14,450       reset registered at the pin, taken
+512    88,422   11,360     15,242       reset registered at the pin
+=====  =======  =========  ===========  =====================================
+
+Registering the core reset at its pin, which lets synthesis keep the reset
+out of the carry chains and read multiplexers, and taking the redirect age
+compare off the busy-bit clears took about 3,500 cells off. W = 448
+stays nearest to 85,000 (3,060 below, against 3,422 above at W = 512). At
+W = 448 the reorder buffer has 56 rows, so rows 56 to 63 of each macro are
+never addressed, and there are 344 physical registers.

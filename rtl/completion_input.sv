@@ -117,6 +117,9 @@ module completion_input (
   // drop completions younger than a request of this cycle
   assign dropped = ({8{redirect_valid}} & younger_than_redirect) | ({8{exception_request_valid}} & younger_than_exception);
   assign cpl_accept = cpl_valid & ~dropped;
-  assign busy_clear_valid = cpl_accept & cpl_dst_valid;
+
+  // A dropped completion still clears its busy bit, which keeps the age compare off the busy path. Only squashed
+  // groups can read that tag, and it is not allocated again before the walk has freed it.
+  assign busy_clear_valid = cpl_valid & cpl_dst_valid;
 
 endmodule

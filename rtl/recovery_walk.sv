@@ -1,5 +1,5 @@
 module recovery_walk #(
-  parameter int W = 512
+  parameter int W = 448
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -216,7 +216,11 @@ module recovery_walk #(
   assign target_next = taken ? request_rob : target_rob;
   assign inclusive_next = taken ? request_exception : target_inclusive;
   assign data_cleared = (walk_clear && walk_clear_row == data_stage_row) ? walk_clear_mask : 8'd0;
-  assign data_live = entry_valid[8*data_stage_row +: 8] & ~data_cleared;
+  // rows past W/8 read as empty
+  logic [511:0] valid_rows;
+
+  assign valid_rows = 512'(entry_valid);
+  assign data_live = valid_rows[8*data_stage_row +: 8] & ~data_cleared;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin

@@ -1,5 +1,5 @@
 module rename_retire #(
-  parameter int W = 512
+  parameter int W = 448
 ) (
   input  logic         core_clk,
   input  logic         ring_clk,
@@ -94,11 +94,19 @@ module rename_retire #(
   logic         snapshot_acknowledge;
   logic [31:0]  snapshot_value;
 
+  // The core reset is registered at its pin and then fans out to every core register, so the
+  // pin's half-cycle budget does not have to cover the reset tree. It acts one cycle later.
+  logic         core_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
+
   rename_unit #(
     .W (W)
   ) u_rename (
     .core_clk              (core_clk),
-    .core_rst_n            (core_rst_n),
+    .core_rst_n            (core_reset_n),
     .scan_en               (scan_en),
     .dec_valid             (dec_valid),
     .dec_uop               (dec_uop),
@@ -140,7 +148,7 @@ module rename_retire #(
     .W (W)
   ) u_retire (
     .core_clk           (core_clk),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n         (core_reset_n),
     .scan_en            (scan_en),
     .exe_cpl_valid      (exe_cpl_valid),
     .exe_cpl_rob        (exe_cpl_rob),
@@ -210,14 +218,14 @@ module rename_retire #(
 
   synchronizer u_rename_hold_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (core_reset_n),
     .d     (rename_hold),
     .q     (rename_hold_core)
   );
 
   event_counters u_counters (
     .core_clk              (core_clk),
-    .core_rst_n            (core_rst_n),
+    .core_rst_n            (core_reset_n),
     .scan_en               (scan_en),
     .count_enable          (count_enable),
     .snapshot_request      (snapshot_request),

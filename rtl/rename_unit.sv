@@ -1,5 +1,5 @@
 module rename_unit #(
-  parameter int W = 512
+  parameter int W = 448
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

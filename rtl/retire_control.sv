@@ -1,5 +1,5 @@
 module retire_control #(
-  parameter int W = 512
+  parameter int W = 448
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -77,9 +77,18 @@ module retire_control #(
   logic       hold;
   logic       flush;
 
-  assign a_live = entry_valid[8*read_pointer[5:0] +: 8];
-  assign a_raised = entry_exception[8*read_pointer[5:0] +: 8] & a_live;
-  assign a_flagged = entry_redirect[8*read_pointer[5:0] +: 8];
+  // rows past W/8 read as empty
+  logic [511:0] valid_rows;
+  logic [511:0] exception_rows;
+  logic [511:0] redirect_rows;
+
+  assign valid_rows = 512'(entry_valid);
+  assign exception_rows = 512'(entry_exception);
+  assign redirect_rows = 512'(entry_redirect);
+
+  assign a_live = valid_rows[8*read_pointer[5:0] +: 8];
+  assign a_raised = exception_rows[8*read_pointer[5:0] +: 8] & a_live;
+  assign a_flagged = redirect_rows[8*read_pointer[5:0] +: 8];
 
   // a_behind marks the first live exception and every slot after it
   always_comb begin

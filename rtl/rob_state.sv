@@ -1,5 +1,5 @@
 module rob_state #(
-  parameter int W = 512
+  parameter int W = 448
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -146,31 +146,45 @@ module rob_state #(
   end
 
   // head and tail with wrap bit
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head <= '0;
-      tail <= '0;
-    end else begin
-      if (head_advance) begin
-        if (head[5:0] == 6'(ROWS - 1)) begin
-          head <= {~head[6], 6'd0};
-        end else begin
-          head <= head + 7'd1;
-        end
+  logic [6:0] head_next;
+  logic [6:0] tail_next;
+  logic       full;
+
+  always_comb begin
+    head_next = head;
+    tail_next = tail;
+    if (head_advance) begin
+      if (head[5:0] == 6'(ROWS - 1)) begin
+        head_next = {~head[6], 6'd0};
+      end else begin
+        head_next = head + 7'd1;
       end
-      if (tail_load) begin
-        tail <= tail_value;
-      end else if (alloc) begin
-        if (tail[5:0] == 6'(ROWS - 1)) begin
-          tail <= {~tail[6], 6'd0};
-        end else begin
-          tail <= tail + 7'd1;
-        end
+    end
+    if (tail_load) begin
+      tail_next = tail_value;
+    end else if (alloc) begin
+      if (tail[5:0] == 6'(ROWS - 1)) begin
+        tail_next = {~tail[6], 6'd0};
+      end else begin
+        tail_next = tail + 7'd1;
       end
     end
   end
 
-  assign row_free = !((head[5:0] == tail[5:0]) && (head[6] != tail[6]));
+  // the full flag is registered because it feeds the rename advance
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      full <= 1'b0;
+    end else begin
+      head <= head_next;
+      tail <= tail_next;
+      full <= (head_next[5:0] == tail_next[5:0]) && (head_next[6] != tail_next[6]);
+    end
+  end
+
+  assign row_free = !full;
 
   // completion checks
   logic [7:0] younger_than_target;
