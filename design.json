@@ -57,7 +57,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=redirect +seed=1",
+      "+test=redirect +seed=2",
+      "+test=exception +seed=1",
+      "+test=walk",
+      "+test=busy +seed=1",
+      "+test=counters +seed=1",
+      "+test=reset +seed=1"
     ]
   },
   "spec": "doc/plan.rst",
