@@ -229,7 +229,8 @@ partition itself recovers its state (see Exceptions).
 
 A row commits when every live entry in it is done. A committed entry's old tag
 is returned to the free-list bank of its slot. An entry that completed with
-an exception does not commit.
+an exception does not commit. Each bank is a first-in first-out queue: pops take the
+head and pushes, from retire and from the walk, go to the tail.
 
 Control ring
 ------------
@@ -284,7 +285,8 @@ between the write and the setting of ``done``; which cycle is not specified.
 Reset values: SNAP_CTRL zero and SNAP_DATA zero after a ring reset.
 
 The configuration reaches the core domain through synchronizers, within three
-``core_clk`` cycles.
+``core_clk`` cycles. The handshake and the synchronizers work at any ratio of the two clock
+frequencies.
 
 Event counters, 32 bits each, wrapping, cleared by the core reset, counting on
 ``core_clk`` while count_enable is set. An event is counted one cycle after it
@@ -298,13 +300,15 @@ number  name                 increment in each cycle
 2       renamed_groups       1 when a group leaves R1
 3       redirects            1 when a redirect is taken (starts or extends a walk)
 4       exceptions           1 when ``cmt_exception`` is set
-5       walk_rows            1 for each row that the walk restores
-6       free_list_stalls     1 when a group in R1 waits only for an empty bank
-7       rob_full_stalls      1 when a group in R1 waits only for a free row
+5       walk_rows            1 for each row that the walk reads and restores,
+                             a row read again after an extension included
+6       free_list_stalls     1 when a group in R1 waits for an empty bank
+7       rob_full_stalls      1 when a group in R1 waits for a free row
 ======  ===================  ====================================================
 
-A group "waits only for" a resource when it would leave R1 in that cycle but
-for that resource. Counters 6 and 7 may count in the same cycle.
+A group waits for a resource when every other condition for leaving R1 is
+met and that resource is missing, whether or not the other one of the two is
+also missing. Counters 6 and 7 can therefore count in the same cycle.
 
 Scan
 ----
@@ -359,7 +363,9 @@ squashed; R and the entries older than it are kept.
 
 1. Dispatch drops any group transferred in cycles c and c + 1. From cycle
    c + 2 the partition presents no squashed group.
-2. Groups accepted at the decode port in cycles c and c + 1 are dropped.
+2. Every group that has not left R1 by the end of cycle c is dropped. This
+   includes every group accepted at the decode port in cycles c and c + 1,
+   and may include earlier groups still held in R0 or its skid buffer.
    Decode presents only groups on the corrected path from cycle c + 2 on, and
    those are kept.
 3. Completions presented in cycle c for entries younger than R are dropped.
@@ -369,7 +375,8 @@ squashed; R and the entries older than it are kept.
 4. The partition walks the rows from the youngest back to R's row, one row a
    cycle, and restores the map so that each squashed destination returns to
    its old tag, the oldest squashed write to a register winning. Each
-   squashed entry's new tag goes back to its bank.
+   squashed entry's new tag goes back to its bank, at the tail, the youngest
+   entry first.
 5. The first group accepted in cycle c + 2 or later that renames is presented
    at ``dis_valid`` no later than cycle c + N + 8, where N is the number of
    rows walked (R's row and every younger allocated row, including rows of

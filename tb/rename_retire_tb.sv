@@ -299,6 +299,8 @@ module rename_retire_tb;
   bit [2:0]   snap_number = 0;
   int         snap_state = SNAP_IDLE;
   bit         snap_done = 0;
+  bit         snap_chain = 0;
+  int         snap_chain_first = -1;
   longint     snap_write_cycle = 0;
   longint     snap_write_ring = 0;
   longint     snap_deadline = 0;
@@ -1278,7 +1280,12 @@ module rename_retire_tb;
     case (ring_expect_kind)
       EXPECT_SNAP_CTRL: begin
         bit [31:0] seen = ring_out_data;
-        bit [31:0] base = 32'(snap_number);
+        bit [31:0] base;
+        // a chain that ended before the first snapshot was done leaves the first counter number
+        if (snap_chain_first >= 0 && seen[2:0] == 3'(snap_chain_first)) begin
+          snap_number = 3'(snap_chain_first);
+        end
+        base = 32'(snap_number);
         if ((seen & 32'h3fff_fff8) != 0 || seen[2:0] != snap_number) begin
           fail("Control ring, SNAP_CTRL", $sformatf("read 0x%08h, expected counter %0d and only bits 31, 30 and 2:0",
                                                    seen, snap_number));
@@ -1438,6 +1445,14 @@ module rename_retire_tb;
               snap_write_cycle = cycle;
               snap_write_ring = ring_cycle;
               snap_deadline = ring_cycle + 13;
+            end else if (snap_chain) begin
+              if (snap_number != word.data[2:0]) begin
+                snap_chain_first = snap_number;
+                snap_number = word.data[2:0];
+                snap_write_cycle = cycle;
+                snap_write_ring = ring_cycle;
+              end
+              snap_deadline = ring_cycle + 13;
             end else if (ring_cycle > snap_write_ring + 1) begin
               fail("bench", "SNAP_CTRL written while the bench cannot tell whether a snapshot is pending");
             end
@@ -1497,6 +1512,24 @@ module rename_retire_tb;
     ring_send(0, 8'h52, ring_random());
     ring_send(0, 8'h52, ring_random());
     ring_flush();
+  endtask
+
+  // The writes after the first are ignored until the first snapshot is done, and the next one starts the second
+  // snapshot in the ring cycle right after done is set. The counters must not move, because the bench cannot tell
+  // which write started it, or whether any did when the chain is short.
+  task automatic snapshot_chain(int first, int second, int length);
+    snap_chain = 1;
+    ring_send(1, 8'h51, 32'(first) | (ring_random() & 32'hffff_fff8));
+    repeat (length) begin
+      ring_send(1, 8'h51, 32'(second) | (ring_random() & 32'hffff_fff8));
+    end
+    ring_flush();
+    snap_chain = 0;
+    take_snapshot_finish(second);
+    if (length > 13 && snap_number != 3'(second)) begin
+      fail("Control ring, SNAP_CTRL", $sformatf("no write of a %0d-word chain started a snapshot", length));
+    end
+    snap_chain_first = -1;
   endtask
 
   task automatic write_control(bit hold, bit count_enable);
@@ -1891,6 +1924,26 @@ module rename_retire_tb;
     end
     drain();
     check_counters("at the end");
+
+    // back-to-back snapshots
+    for (int length = 4; length <= 14; length += 2) begin
+      snapshot_chain(length % 4 == 0 ? RENAMED_UOPS : RENAMED_GROUPS, length % 4 == 0 ? RENAMED_GROUPS : RENAMED_UOPS,
+                     length);
+    end
+
+    // Repeat the chains with the core clock slowed to 6 ns. The acknowledge of the first snapshot then falls more
+    // than a ring cycle after done, and the second request must still wait for it.
+    begin
+      real nominal = core_period;
+      core_period = 6.0;
+      wait_ring_cycles(4);
+      for (int length = 4; length <= 14; length++) begin
+        snapshot_chain(length % 2 == 0 ? RETIRED_UOPS : RENAMED_GROUPS, length % 2 == 0 ? RENAMED_GROUPS : RETIRED_UOPS,
+                       length);
+      end
+      core_period = nominal;
+      wait_ring_cycles(4);
+    end
   endtask
 
   task automatic run_reset();
