@@ -1,0 +1,70 @@
+export FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = rename_retire
+export DESIGN_NICKNAME = rename_retire
+export WORK_HOME ?= $(PROJECT_DIR)/build/pnr
+export NUM_CORES = 8
+
+# design inputs
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/rename_retire.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# the flow unsets SDC_FILE after synthesis, so the clock-tree hook reads this one
+export BLOCK_SDC_FILE = $(SDC_FILE)
+
+# libraries and corners
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export MACRO_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEF)
+export ADDITIONAL_LIBS = $(MACRO_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
+# The platform assigns DONT_USE_CELLS after this file is read, so only an
+# override survives. DFFHQx4 has no scan twin and must never appear.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# floorplan
+-include $(WORK_HOME)/floorplan.mk
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export REMOVE_ABC_BUFFERS = 0
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.16
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_trim.tcl
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.80
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# clock tree
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# finishing
+export GDS_ALLOW_EMPTY = fakeregfile.*
+export SKIP_REPORT_METRICS = 1
