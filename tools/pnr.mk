@@ -33,7 +33,24 @@ $(PNR_WORK)/floorplan.mk: $(PNR_NETLIST) flow/floorplan.py
 	python3 flow/floorplan.py --netlist $(PNR_NETLIST) $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(PNR_LEFS))) --output $@
 	rm -f $(PNR_RESULTS)/2_1_floorplan.odb
 
-PNR_INPUTS = $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_WORK)/floorplan.mk
+# The flow does not follow its hook scripts, so a changed script removes
+# the database of its own stage and the flow resumes there.
+PNR_HOOKS = 2_1_floorplan:flow/floorplan.tcl,flow/scan.tcl,flow/rc.tcl \
+	2_3_floorplan_tapcell:flow/tapcell.tcl 2_4_floorplan_pdn:flow/pdn.tcl,flow/pdn_trim.tcl \
+	3_1_place_gp_skip_io:flow/scan_stitch.tcl 3_2_place_iop:flow/pins.tcl \
+	4_1_cts:flow/cts_pre.tcl,flow/cts_post.tcl 5_1_grt:flow/global_route.tcl
+
+define PNR_HOOK_RULE
+$(PNR_WORK)/stamps/$(1): $(subst $(comma), ,$(2))
+	mkdir -p $$(@D)
+	rm -f $(PNR_RESULTS)/$(1).odb
+	touch $$@
+endef
+comma := ,
+$(foreach hook,$(PNR_HOOKS),$(eval $(call PNR_HOOK_RULE,$(word 1,$(subst :, ,$(hook))),$(word 2,$(subst :, ,$(hook))))))
+
+PNR_INPUTS = $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_WORK)/floorplan.mk \
+	$(foreach hook,$(PNR_HOOKS),$(PNR_WORK)/stamps/$(word 1,$(subst :, ,$(hook))))
 
 .PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-check pnr-clock pnr-image
 pnr-floorplan: $(PNR_INPUTS)
@@ -60,8 +77,10 @@ pnr-check: $(PNR_RESULTS)/$(PNR_STAGE).def
 	python3 scripts/check_floorplan.py --def $< $(addprefix --lef ,$(PNR_LEFS)) \
 	  --config flow/config.mk --config $(PNR_WORK)/floorplan.mk --netlist $(PNR_NETLIST)
 
+PNR_CLOCK_STAGE ?= 4_cts
+
 pnr-clock:
-	REPORT_LIBS="$(PNR_SLOW_LIBS)" REPORT_DB=$(PNR_RESULTS)/$(PNR_STAGE).odb REPORT_SDC=$(PNR_SDC) \
+	REPORT_LIBS="$(PNR_SLOW_LIBS)" REPORT_DB=$(PNR_RESULTS)/$(PNR_CLOCK_STAGE).odb REPORT_SDC=$(PNR_SDC) \
 	  REPORT_RC=flow/rc.tcl PLATFORM_DIR=$(PNR_PLATFORM) \
 	  $(PNR_EXE) -exit scripts/clock_report.tcl | tee $(PNR_WORK)/clock_report.txt
 
