@@ -1,0 +1,33 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at the slow corner with
+5% derates and 25 ps setup uncertainty, hold at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - 001 trial synthesis, W = 448
+     - synthesis
+     - -1 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10,844
+   * - 003 first layout
+     - detailed route
+     - +17.8
+     - 0
+     - +7.2
+     - 0 after repair rounds of 2 to 3 edges
+     - 0
+     - 13,009
