@@ -87,3 +87,18 @@ pnr-clock:
 pnr-image: $(PNR_RESULTS)/$(PNR_STAGE).def
 	LAYOUT_LEFS="$(PNR_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$(PNR_WORK)/$(PNR_STAGE).png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_image.tcl
+
+# landing gate on the routed database, at both corners
+PNR_FAST_LIBS = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(PNR_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) \
+	$(PNR_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
+GATE_STAGE ?= 5_route
+GATE_ENV = GATE_DB=$(PNR_RESULTS)/$(GATE_STAGE).odb GATE_SDC=$(PNR_SDC) GATE_RC=flow/rc.tcl \
+	GATE_RULES=$(PNR_PLATFORM)/rcx_patterns.rules PLATFORM_DIR=$(PNR_PLATFORM)
+
+flow-gate:
+	GATE_LIBS="$(PNR_SLOW_LIBS)" $(GATE_ENV) $(PNR_EXE) -threads 4 -exit scripts/flow_gate.tcl > $(PNR_WORK)/gate_slow.log 2>&1
+	GATE_LIBS="$(PNR_FAST_LIBS)" $(GATE_ENV) $(PNR_EXE) -threads 4 -exit scripts/flow_gate.tcl > $(PNR_WORK)/gate_fast.log 2>&1
+	python3 scripts/flow_gate.py --slow $(PNR_WORK)/gate_slow.log --fast $(PNR_WORK)/gate_fast.log \
+	  --drc $(PNR_WORK)/reports/asap7/rename_retire/base/5_route_drc.rpt
+
+.PHONY: flow-gate
