@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/checks.mk
 
 SIGNOFF_CONFIG = signoff/rename_retire.toml
 SIGNOFF_OUT = build/signoff
@@ -39,7 +40,11 @@ signoff:
 	$(MAKE) pnr-final
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/rename_retire
 
+# the last netlist of the layout flow against the RTL
+equiv-final: routed-netlist
+	$(MAKE) equiv EQUIV_NETLIST=$(abspath build/checks/routed.v)
+
 ci:
 	bash scripts/ci.sh
 
-.PHONY: help bench function layout route gds early check-floorplan checks signoff ci
+.PHONY: help bench function layout route gds early check-floorplan checks equiv-final signoff ci

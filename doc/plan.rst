@@ -217,6 +217,78 @@ Recovery walk
   restored in c + N + 3, the first group leaves R1 in c + N + 4 and is on the
   port in c + N + 6, within the limit of N + 8.
 
+Floorplan
+---------
+
+The outline is fixed from the synthesized area at a utilization of 63% of the
+core outside the keep-out:
+
+    core area = (cell area + macro area) / 0.63 + 900 um2
+
+============================  ==========================================
+quantity                      value (synthesized netlist at W = 448)
+============================  ==========================================
+standard cells                82,107 cells, 10,843.7 um2
+macros                        16 x 8.36 x 28.0 um, 3,745.3 um2
+core target                   24,057.1 um2
+core                          196.56 x 122.85 um (1.600:1), 24,147.4 um2
+die                           200.88 x 127.17 um (2.16 um margin)
+utilization                   62.76% of the core outside the keep-out
+============================  ==========================================
+
+The core edge stays on the macro grid of eight rows (2.16 um), so macros that
+sit flush with an edge keep their pins on track. Data flows from west to east
+through the middle band: the decode pins and R0 at the west edge, then the map
+table, free list and busy table, then R3 and the dispatch pins on the east
+edge below the keep-out. The eight rename-record macros stand along the north
+edge west of the keep-out, because their data goes to the map table and the
+free list. The eight retire-record macros stand along the south edge in two
+groups of four at the south-west and south-east corners, because their data
+goes to the commit pins. Each group is built of back-to-back pairs in R0 and
+MY, abutting exactly, so that every pin edge faces a channel that holds the
+macro's write and read-data registers. The gap between the south groups
+(81 um) holds the ``exe_`` and ``cmt_`` pins, the completion registers, the
+entry flags and retire. The ring node sits at the north-west corner with the
+ring, scan, clock and reset pins on the north edge.
+
+The 30 x 30 um keep-out at the north-east corner is a placement blockage and a
+routing blockage on M1 to M5, and the power grid leaves out every strap below
+M6 there. Signals route on M2 to M7, and M8 and M9 carry power only.
+
+Clock tree
+----------
+
+The tree is built with a skew bound of 30 ps from BUFx12 buffers, with clock
+wires estimated on M5. The macros' clock pins are taken off the clock before
+the tree is built, because the tree builder would give them a tree of their
+own. After it, each macro gets a buffer beside its clock pins, fed from the
+tree net nearest to the target arrival of 50 ps ahead of the mean register
+arrival, which covers the macros' 50 ps hold on their inputs. The
+constraints are then read again with the tree built and timing is repaired,
+with the kit's delay cells allowed for hold repair only.
+
+Power grid
+----------
+
+========  ==============================================  =================
+layer     strap                                           pitch
+========  ==============================================  =================
+M1, M2    rails along the rows                            0.27 um rows
+M5        0.12 um, vertical                               5.4 um
+M6        0.16 um, horizontal, narrow on the busiest      10.8 um
+          signal layer
+M7        0.544 um                                        10.8 um
+M8        1.6 um pairs under every bump row and halfway   25 um
+M9        1.6 um pairs under every bump column            50 um
+========  ==============================================  =================
+
+The bumps stand on a 50 um checkerboard of VDD and VSS from 25 um off the
+lower-left die corner. The static drop is analysed with one feed point for
+each bump on its own net's M9 strap, and again with the array shifted by half
+a pitch, fed on the M8 straps under the shifted bumps. The requirement of 3%
+at 1.25 times full-load power is 2.4% at full-load power, because the static
+drop is linear in the current.
+
 Control ring node
 -----------------
 

@@ -74,6 +74,7 @@ foreach inst_name [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 
   lappend buffers [list $buffer [get_pins $inst_name/[lindex $pins 0 1]]]
   incr macro_index
 }
+global_connect
 detailed_placement
 
 # A net higher up comes earlier but lies farther away, so each buffer keeps

@@ -47,6 +47,8 @@ step early early_checks
 step floorplan make check-floorplan
 step flow-gate make flow-gate
 step equivalence make equiv-final
+step reset-sim make reset-sim
+step scan-sim make scan-sim
 
 echo "${failures[*]:+failed steps: ${failures[*]}}"
 echo "$passed passed, $failed failed"
