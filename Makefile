@@ -38,7 +38,9 @@ checks: $(SYNTH_NETLIST)
 signoff:
 	$(MAKE) synth
 	$(MAKE) pnr-final
+	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/rename_retire
+	$(MAKE) reset-sim scan-sim power-ratios
 
 # the last netlist of the layout flow against the RTL
 equiv-final: routed-netlist
