@@ -56,13 +56,17 @@ EQUIV_DIR ?= build/equiv
 EQUIV_WALL_S ?= 3600
 
 # The checker refuses paths through links, and build is one, so the job runs in the resolved folder.
+# the layout resizes flops into every flavour, so the check reads all sequential libraries
+EQUIV_LIBERTY = $(LIBERTY) $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/rtl.f
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)
 	folder=$$(cd $(EQUIV_DIR) && pwd -P); \
 	python3 tools/equiv_job.py --top $(TOP) --window $(WINDOW) --threads $(THREADS) --wall $(EQUIV_WALL_S) \
 	  --netlist $(EQUIV_NETLIST) --stages $(EQUIV_STAGES) --rtl $(SYNTH_DIR)/rtl.f --folder $$folder \
-	  --liberty $(LIBERTY) || exit 1; \
+	  --liberty $(EQUIV_LIBERTY) || exit 1; \
 	cd $$folder && /usr/bin/time -f 'elapsed %e s, peak %M kB' eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; tail -30 eqcheck.out; exit $$status
 
