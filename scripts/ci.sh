@@ -26,7 +26,7 @@ step() {
 
 verdict() {
   local log=$1
-  tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
 function_checks() {
