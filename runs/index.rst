@@ -31,3 +31,11 @@ Every run that decided something, in order. Timing is at the slow corner with
      - 0 after repair rounds of 2 to 3 edges
      - 0
      - 13,009
+   * - 004 first whole sign-off
+     - GDS, sign-off
+     - +24.0
+     - 0
+     - +8.7
+     - 0
+     - 0 (router, DRC deck, LVS)
+     - 13,009
