@@ -18,6 +18,12 @@ PNR_SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(PNR_PLATFORM)/lib/NLDM/as
 
 # A new netlist, constraint or outline restarts the flow at its first
 # stage. The flow's own synthesis never runs.
+# The flow takes the netlist by its full path, which names the same file as
+# the synthesis target.
+ifneq ($(abspath $(SYNTH_NETLIST)),$(SYNTH_NETLIST))
+$(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST)
+endif
+
 $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
@@ -36,7 +42,7 @@ $(PNR_WORK)/floorplan.mk: $(PNR_NETLIST) flow/floorplan.py
 # The flow does not follow its hook scripts, so a changed script removes
 # the database of its own stage and the flow resumes there.
 PNR_HOOKS = 2_1_floorplan:flow/floorplan.tcl,flow/scan.tcl,flow/rc.tcl \
-	2_3_floorplan_tapcell:flow/tapcell.tcl 2_4_floorplan_pdn:flow/pdn.tcl,flow/pdn_trim.tcl \
+	2_3_floorplan_tapcell:flow/tapcell.tcl 2_4_floorplan_pdn:flow/pdn.tcl \
 	3_1_place_gp_skip_io:flow/scan_stitch.tcl 3_2_place_iop:flow/pins.tcl \
 	4_1_cts:flow/cts_pre.tcl,flow/cts_post.tcl 5_1_grt:flow/global_route.tcl
 
