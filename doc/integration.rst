@@ -54,9 +54,10 @@ mode.
 Power
 -----
 
-The grid runs from M1 to M9. M8 and M9 carry power only, with M9 straps under
-the bump columns of a 50 um checkerboard of VDD and VSS that starts 25 um from
-the lower-left corner of the block. The 30 x 30 um keep-out at the north-east
+The grid runs from M1 to M9. M8 and M9 carry power only, as meshes of 2 um
+straps on a 6 um pitch for each net, so a bump of a 50 um checkerboard of VDD
+and VSS (starting 25 um from the lower-left corner of the block, or shifted
+from there) finds straps of its own net under its pad wherever it stands. The 30 x 30 um keep-out at the north-east
 corner holds no cell, macro, pin or wire below M6, so the core's droop
 detector and thermal sensor can be placed there. Power figures that count the
 macros rest on the estimate of 1.8 mW for each macro accessed every cycle and

@@ -271,23 +271,32 @@ Power grid
 ----------
 
 ========  ==============================================  =================
-layer     strap                                           pitch
+layer     strap (VDD and VSS alike)                       pitch per net
 ========  ==============================================  =================
 M1, M2    rails along the rows                            0.27 um rows
 M5        0.12 um, vertical                               5.4 um
 M6        0.16 um, horizontal, narrow on the busiest      10.8 um
           signal layer
-M7        0.544 um                                        10.8 um
-M8        1.6 um pairs under every bump row and halfway   25 um
-M9        1.6 um pairs under every bump column            50 um
+M7        0.544 um, vertical                              10.8 um
+M8        2.0 um, horizontal mesh                         6 um
+M9        2.0 um, vertical mesh                           6 um
 ========  ==============================================  =================
 
+Over each register file and its 1 um halo a macro grid replaces the core
+straps below M8: M5 at 0.216 um on a 2.16 um pitch, and M6 and M7 at the
+core widths on a 4.32 um pitch. A macro draws about five times the current
+density of the logic and brings its supply out only on M4 bars, and with the
+core straps alone one M5 strap served each macro.
+
+M8 and M9 carry no signals, so they are meshes of the widest strap that the
+technology allows (2 um, which needs 1 um of spacing). At a 6 um pitch every
+bump pad lies over two or three straps of each net.
+
 The bumps stand on a 50 um checkerboard of VDD and VSS from 25 um off the
-lower-left die corner. The static drop is analysed with one feed point for
-each bump on its own net's M9 strap, and again with the array shifted by half
-a pitch, fed on the M8 straps under the shifted bumps. The requirement of 3%
-at 1.25 times full-load power is 2.4% at full-load power, because the static
-drop is linear in the current.
+lower-left die corner, with 16 um pads. The static drop is analysed with each
+bump feeding its own net's M9 straps under the pad, and again with the array
+shifted by half a pitch. The requirement of 3% at 1.25 times full-load power
+is 2.4% at full-load power, because the static drop is linear in the current.
 
 Control ring node
 -----------------

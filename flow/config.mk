@@ -38,7 +38,6 @@ export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.16
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/pdn_trim.tcl
 
 # pins
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl

@@ -28,6 +28,8 @@ module decode_input (
   logic         skid_gated_clk;
 
   // clear fields whose valid bit is low
+  // The slot valid bits are taken with dec_valid, so a bus that changes
+  // while no group is offered leaves the compare logic still.
   for (genvar s = 0; s < 8; s++) begin : g_clean
     logic [63:0] slot;
     logic        slot_valid;
@@ -36,7 +38,7 @@ module decode_input (
     logic        dst_valid;
 
     assign slot = dec_uop[64*s +: 64];
-    assign slot_valid = slot[0];
+    assign slot_valid = dec_valid & slot[0];
     assign src1_valid = slot_valid & slot[1];
     assign src2_valid = slot_valid & slot[8];
     assign dst_valid = slot_valid & slot[15];
