@@ -19,9 +19,11 @@ PNR_SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(PNR_PLATFORM)/lib/NLDM/as
 # A new netlist, constraint or outline restarts the flow at its first
 # stage. The flow's own synthesis never runs.
 # The flow takes the netlist by its full path, which names the same file as
-# the synthesis target.
+# the synthesis target. The empty recipe makes make look at the file again
+# after synthesis.
 ifneq ($(abspath $(SYNTH_NETLIST)),$(SYNTH_NETLIST))
 $(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST)
+	@true
 endif
 
 $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)

@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 TOP ?= rename_retire
-WINDOW ?= 448
+WINDOW ?= 512
 THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 MODEL_FILES ?= tb/models/fakeregfile_64x64.v tb/models/icg_model.v
