@@ -7,15 +7,15 @@ This page gives everything that is seen at its ports and in its control
 registers, in enough detail to build a checking model from it. The internal
 organisation is in the design plan.
 
-All sizes follow from the window W (reorder-buffer entries), which is 448 in
+All sizes follow from the window W (reorder-buffer entries), which is 512 in
 this implementation.
 
 ========================  ===============  ===========
-quantity                  rule             W = 448
+quantity                  rule             W = 512
 ========================  ===============  ===========
-reorder-buffer rows       W / 8            56
-physical registers P      64 + 5W/8        344
-free tags in each bank    5W/64            35
+reorder-buffer rows       W / 8            64
+physical registers P      64 + 5W/8        384
+free tags in each bank    5W/64            40
 reorder-buffer index      row and slot     9 bits
 physical tag                               9 bits
 ========================  ===============  ===========

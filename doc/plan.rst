@@ -18,20 +18,20 @@ Sizing
 ------
 
 The window W is the number of reorder-buffer entries. It is a parameter of
-the top module, accepted from 192 to 512 in steps of 64, and 448 here (see Size).
+the top module, accepted from 192 to 512 in steps of 64, and 512 here (see Size).
 
 =============================  =============  ===========
-quantity                       rule           W = 448
+quantity                       rule           W = 512
 =============================  =============  ===========
-reorder-buffer rows            W / 8          56
-physical registers P           64 + 5W/8      344
-tags in each free-list bank    5W/64          35
-completion entries             W              448
-full walk                      W / 8 cycles   56 cycles
+reorder-buffer rows            W / 8          64
+physical registers P           64 + 5W/8      384
+tags in each free-list bank    5W/64          40
+completion entries             W              512
+full walk                      W / 8 cycles   64 cycles
 macros                         16             fakeregfile_64x64
 =============================  =============  ===========
 
-Rows past W/8 in the macros are never addressed.
+Every row of the macros is addressed at W = 512.
 
 Clocks
 ------
@@ -79,6 +79,12 @@ synchronizer two ``ring_clk`` cycles to follow the core.
 
 Every clock gate's enable includes its domain's reset (``enable |
 !rst_n``), so registers behind a closed gate still take their reset.
+A register behind a gate takes its data on every edge that the gate passes,
+so the gate's enable is its only load condition and no hold multiplexer is
+built in front of it. A load enable that changes from cycle to cycle then
+drives one gate rather than a buffer tree across the whole register, which
+matters at partial load. The snapshot value is the exception: it keeps its
+load condition, so that a core reset cannot change it (DR16).
 
 Rename pipeline
 ---------------
@@ -226,14 +232,14 @@ core outside the keep-out:
     core area = (cell area + macro area) / 0.63 + 900 um2
 
 ============================  ==========================================
-quantity                      value (synthesized netlist at W = 448)
+quantity                      value (synthesized netlist at W = 512)
 ============================  ==========================================
-standard cells                82,107 cells, 10,843.7 um2
+standard cells                78,918 cells, 10,505.3 um2
 macros                        16 x 8.36 x 28.0 um, 3,745.3 um2
-core target                   24,057.1 um2
-core                          196.56 x 122.85 um (1.600:1), 24,147.4 um2
-die                           200.88 x 127.17 um (2.16 um margin)
-utilization                   62.76% of the core outside the keep-out
+core target                   23,520.0 um2
+core                          194.40 x 121.50 um (1.600:1), 23,619.6 um2
+die                           198.72 x 125.82 um (2.16 um margin)
+utilization                   62.72% of the core outside the keep-out
 ============================  ==========================================
 
 The core edge stays on the macro grid of eight rows (2.16 um), so macros that
@@ -343,13 +349,20 @@ W      cells    registers  area (um2)   note
 384    78,889   10,006     13,957       first RTL
 448    85,382   10,694     14,745       first RTL
 512    90,036   11,358     15,410       first RTL, planned value
-448    81,940   10,696     14,450       reset registered at the pin, taken
+448    81,940   10,696     14,450       reset registered at the pin
 512    88,422   11,360     15,242       reset registered at the pin
+448    73,143   10,528     13,499       no hold multiplexers behind clock
+                                        gates, decode register before the
+                                        clearing and bypass logic
+512    78,934   11,192     14,175       the same, taken
 =====  =======  =========  ===========  =====================================
 
 Registering the core reset at its pin, which lets synthesis keep the reset
 out of the carry chains and read multiplexers, and taking the redirect age
-compare off the busy-bit clears took about 3,500 cells off. W = 448
-stays nearest to 85,000 (3,060 below, against 3,422 above at W = 512). At
-W = 448 the reorder buffer has 56 rows, so rows 56 to 63 of each macro are
-never addressed, and there are 344 physical registers.
+compare off the busy-bit clears took about 3,500 cells off, and W = 448 was
+then nearest to 85,000. The power work that followed (registers behind a
+clock gate lost their hold multiplexers, and the decode input register moved
+ahead of the slot clearing and bypass compares) took another 8,800 to 9,500
+cells off without changing the function. W = 512, the planned value, is now
+nearest (6,066 below, against 11,857 below at W = 448), so W is 512 and the
+planned size of the block is corrected to about 79,000 cells.

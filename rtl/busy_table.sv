@@ -53,7 +53,7 @@ module busy_table #(
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         bits <= '0;
-      end else if (load) begin
+      end else begin
         bits <= set_bits | (bits & ~clear_bits);
       end
     end

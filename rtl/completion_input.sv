@@ -66,7 +66,7 @@ module completion_input (
         tag <= '0;
         exception <= 1'b0;
         redirect <= 1'b0;
-      end else if (exe_cpl_valid[p]) begin
+      end else begin
         rob <= exe_cpl_rob[9*p +: 9];
         dst_valid <= exe_cpl_dst_valid[p];
         tag <= exe_cpl_tag[9*p +: 9];
@@ -109,7 +109,7 @@ module completion_input (
   always_ff @(posedge redirect_clk) begin
     if (!rst_n) begin
       redirect_rob <= '0;
-    end else if (exe_redirect_valid) begin
+    end else begin
       redirect_rob <= exe_redirect_rob;
     end
   end

@@ -15,10 +15,8 @@ module decode_input (
   logic         ready;
   logic         main_valid;
   logic [511:0] main_uop;
-  logic [83:0]  main_bypass;
   logic         skid_valid;
   logic [511:0] skid_uop;
-  logic [83:0]  skid_bypass;
   logic [511:0] clean_uop;
   logic [83:0]  clean_bypass;
   logic         accept;
@@ -26,60 +24,6 @@ module decode_input (
   logic         skid_load;
   logic         main_gated_clk;
   logic         skid_gated_clk;
-
-  // clear fields whose valid bit is low
-  // The slot valid bits are taken with dec_valid, so a bus that changes
-  // while no group is offered leaves the compare logic still.
-  for (genvar s = 0; s < 8; s++) begin : g_clean
-    logic [63:0] slot;
-    logic        slot_valid;
-    logic        src1_valid;
-    logic        src2_valid;
-    logic        dst_valid;
-
-    assign slot = dec_uop[64*s +: 64];
-    assign slot_valid = dec_valid & slot[0];
-    assign src1_valid = slot_valid & slot[1];
-    assign src2_valid = slot_valid & slot[8];
-    assign dst_valid = slot_valid & slot[15];
-
-    assign clean_uop[64*s]            = slot_valid;
-    assign clean_uop[64*s + 1]        = src1_valid;
-    assign clean_uop[64*s + 2 +: 6]   = slot[7:2] & {6{src1_valid}};
-    assign clean_uop[64*s + 8]        = src2_valid;
-    assign clean_uop[64*s + 9 +: 6]   = slot[14:9] & {6{src2_valid}};
-    assign clean_uop[64*s + 15]       = dst_valid;
-    assign clean_uop[64*s + 16 +: 6]  = slot[21:16] & {6{dst_valid}};
-    assign clean_uop[64*s + 22 +: 42] = slot[63:22] & {42{slot_valid}};
-  end
-
-  // bypass selects, found before the group reaches r1
-  for (genvar s = 1; s < 8; s++) begin : g_bypass
-    localparam int BASE = 3 * s * (s - 1) / 2;
-
-    for (genvar k = 0; k < 3; k++) begin : g_port
-      localparam int FIELD = (k == 0) ? 2 : (k == 1) ? 9 : 16;
-
-      logic       address_valid;
-      logic [5:0] address;
-      logic [6:0] match;
-
-      assign address_valid = clean_uop[64*s + FIELD - 1];
-      assign address = clean_uop[64*s + FIELD +: 6];
-
-      always_comb begin
-        match = '0;
-        for (int j = 0; j < s; j++) begin
-          match[j] = address_valid && clean_uop[64*j + 15] && clean_uop[64*j + 16 +: 6] == address;
-        end
-      end
-
-      // the latest earlier slot wins
-      for (genvar j = 0; j < s; j++) begin : g_select
-        assign clean_bypass[BASE + s*k + j] = match[j] && (match >> (j + 1)) == 7'd0;
-      end
-    end
-  end
 
   // handshake
   assign accept = dec_valid & ready;
@@ -118,10 +62,7 @@ module decode_input (
   );
 
   always_ff @(posedge main_gated_clk) begin
-    if (main_load) begin
-      main_uop <= skid_valid ? skid_uop : clean_uop;
-      main_bypass <= skid_valid ? skid_bypass : clean_bypass;
-    end
+    main_uop <= skid_valid ? skid_uop : dec_uop;
   end
 
   // skid buffer
@@ -133,15 +74,67 @@ module decode_input (
   );
 
   always_ff @(posedge skid_gated_clk) begin
-    if (skid_load) begin
-      skid_uop <= clean_uop;
-      skid_bypass <= clean_bypass;
+    skid_uop <= dec_uop;
+  end
+
+  // clear fields whose valid bit is low
+  // The register takes the bus as it comes, and the clearing and bypass
+  // selects work on the registered group. The logic after the register then
+  // changes only when a group is taken, whatever the bus does in between.
+  for (genvar s = 0; s < 8; s++) begin : g_clean
+    logic [63:0] slot;
+    logic        slot_valid;
+    logic        src1_valid;
+    logic        src2_valid;
+    logic        dst_valid;
+
+    assign slot = main_uop[64*s +: 64];
+    assign slot_valid = slot[0];
+    assign src1_valid = slot_valid & slot[1];
+    assign src2_valid = slot_valid & slot[8];
+    assign dst_valid = slot_valid & slot[15];
+
+    assign clean_uop[64*s]            = slot_valid;
+    assign clean_uop[64*s + 1]        = src1_valid;
+    assign clean_uop[64*s + 2 +: 6]   = slot[7:2] & {6{src1_valid}};
+    assign clean_uop[64*s + 8]        = src2_valid;
+    assign clean_uop[64*s + 9 +: 6]   = slot[14:9] & {6{src2_valid}};
+    assign clean_uop[64*s + 15]       = dst_valid;
+    assign clean_uop[64*s + 16 +: 6]  = slot[21:16] & {6{dst_valid}};
+    assign clean_uop[64*s + 22 +: 42] = slot[63:22] & {42{slot_valid}};
+  end
+
+  // bypass selects
+  for (genvar s = 1; s < 8; s++) begin : g_bypass
+    localparam int BASE = 3 * s * (s - 1) / 2;
+
+    for (genvar k = 0; k < 3; k++) begin : g_port
+      localparam int FIELD = (k == 0) ? 2 : (k == 1) ? 9 : 16;
+
+      logic       address_valid;
+      logic [5:0] address;
+      logic [6:0] match;
+
+      assign address_valid = clean_uop[64*s + FIELD - 1];
+      assign address = clean_uop[64*s + FIELD +: 6];
+
+      always_comb begin
+        match = '0;
+        for (int j = 0; j < s; j++) begin
+          match[j] = address_valid && clean_uop[64*j + 15] && clean_uop[64*j + 16 +: 6] == address;
+        end
+      end
+
+      // the latest earlier slot wins
+      for (genvar j = 0; j < s; j++) begin : g_select
+        assign clean_bypass[BASE + s*k + j] = match[j] && (match >> (j + 1)) == 7'd0;
+      end
     end
   end
 
   assign dec_ready = ready;
   assign group_valid = main_valid;
-  assign group_uop = main_uop;
-  assign group_bypass = main_bypass;
+  assign group_uop = clean_uop;
+  assign group_bypass = clean_bypass;
 
 endmodule

@@ -88,7 +88,7 @@ module event_counters (
     always_ff @(posedge gated_clk) begin
       if (!core_rst_n) begin
         count <= 32'd0;
-      end else if (load) begin
+      end else begin
         count <= count + {28'd0, increment[i]};
       end
     end

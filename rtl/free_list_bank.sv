@@ -45,7 +45,7 @@ module free_list_bank #(
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         value <= 9'(64 + SLOT + 8 * k);
-      end else if (load) begin
+      end else begin
         value <= push_tag;
       end
     end
@@ -94,7 +94,7 @@ module free_list_bank #(
       tail <= '0;
       count <= CW'(DEPTH);
       nonempty <= 1'b1;
-    end else if (pointer_load) begin
+    end else begin
       if (pop) begin
         head <= head_step;
       end

@@ -61,7 +61,7 @@ module map_table (
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         value <= 9'(a);
-      end else if (load) begin
+      end else begin
         value <= restore_write ? restore_data : rename_data;
       end
     end

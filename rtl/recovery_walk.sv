@@ -1,5 +1,5 @@
 module recovery_walk #(
-  parameter int W = 448
+  parameter int W = 512
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -69,7 +69,7 @@ module recovery_walk #(
   always_ff @(posedge exception_clk) begin
     if (!rst_n) begin
       exception_request_rob <= '0;
-    end else if (cmt_exception) begin
+    end else begin
       exception_request_rob <= cmt_exception_rob;
     end
   end
@@ -116,7 +116,7 @@ module recovery_walk #(
     if (!rst_n) begin
       target_rob <= '0;
       target_inclusive <= 1'b0;
-    end else if (taken) begin
+    end else begin
       target_rob <= request_rob;
       target_inclusive <= request_exception;
     end
@@ -160,7 +160,7 @@ module recovery_walk #(
   always_ff @(posedge select_clk) begin
     if (!rst_n) begin
       walk_row <= '0;
-    end else if (walk_select) begin
+    end else begin
       walk_row <= walk_row_next;
     end
   end
@@ -241,7 +241,7 @@ module recovery_walk #(
     if (!rst_n) begin
       restore_live <= '0;
       restore_younger <= '0;
-    end else if (data_stage_valid) begin
+    end else begin
       restore_live <= data_live;
       restore_younger <= data_younger;
     end

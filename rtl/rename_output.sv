@@ -94,7 +94,7 @@ module rename_output (
     if (!rst_n) begin
       out_fields <= '0;
       out_row <= '0;
-    end else if (out_load) begin
+    end else begin
       if (flush) begin
         out_fields <= '0;
         out_row <= '0;
@@ -145,10 +145,8 @@ module rename_output (
   );
 
   always_ff @(posedge skid_gated_clk) begin
-    if (skid_load) begin
-      skid_fields <= in_fields;
-      skid_row <= in_row;
-    end
+    skid_fields <= in_fields;
+    skid_row <= in_row;
   end
 
   clock_gate u_skid_busy_gate (

@@ -1,5 +1,5 @@
 module rename_retire #(
-  parameter int W = 448
+  parameter int W = 512
 ) (
   input  logic         core_clk,
   input  logic         ring_clk,

@@ -1,5 +1,5 @@
 module rename_unit #(
-  parameter int W = 448
+  parameter int W = 512
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -214,10 +214,8 @@ module rename_unit #(
   );
 
   always_ff @(posedge r2_gated_clk) begin
-    if (advance) begin
-      r2_fields <= r1_fields;
-      r2_row <= rob_alloc_row;
-    end
+    r2_fields <= r1_fields;
+    r2_row <= rob_alloc_row;
   end
 
   // busy table, set in r1 and read in r2

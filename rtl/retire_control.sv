@@ -1,5 +1,5 @@
 module retire_control #(
-  parameter int W = 448
+  parameter int W = 512
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -167,7 +167,7 @@ module retire_control #(
       b_exception <= 1'b0;
       b_exception_slot <= '0;
       b_redirect <= '0;
-    end else if (a_ready) begin
+    end else begin
       b_row <= read_pointer[5:0];
       b_commit <= a_commit;
       b_exception <= a_exception;
@@ -195,7 +195,7 @@ module retire_control #(
       c_exception <= 1'b0;
       c_exception_slot <= '0;
       c_redirect <= '0;
-    end else if (b_valid) begin
+    end else begin
       c_row <= b_row;
       c_commit <= b_commit;
       c_exception <= b_exception;
@@ -269,7 +269,7 @@ module retire_control #(
       cmt_exception_rob <= '0;
       cmt_exception_pc <= '0;
       event_retired_uops <= '0;
-    end else if (port_load) begin
+    end else begin
       cmt_valid <= commit;
       cmt_row <= (|commit || report) ? c_row : 6'd0;
       cmt_class <= class_masked;

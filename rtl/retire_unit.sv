@@ -1,5 +1,5 @@
 module retire_unit #(
-  parameter int W = 448
+  parameter int W = 512
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,

@@ -45,7 +45,7 @@ module ring_node (
       word_write <= 1'b0;
       word_address <= 8'd0;
       word_data <= 32'd0;
-    end else if (ring_in_valid) begin
+    end else begin
       word_write <= ring_in_write;
       word_address <= ring_in_addr;
       word_data <= ring_in_data;
@@ -131,7 +131,7 @@ module ring_node (
   always_ff @(posedge snapshot_clk) begin
     if (!ring_rst_n) begin
       snapshot_data <= 32'd0;
-    end else if (snapshot_capture) begin
+    end else begin
       snapshot_data <= snapshot_value;
     end
   end
@@ -189,7 +189,7 @@ module ring_node (
       ring_out_write <= 1'b0;
       ring_out_addr <= 8'd0;
       ring_out_data <= 32'd0;
-    end else if (output_load) begin
+    end else begin
       ring_out_write <= next_write;
       ring_out_addr <= next_address;
       ring_out_data <= next_data;

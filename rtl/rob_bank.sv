@@ -74,7 +74,7 @@ module rob_bank (
       write_address <= '0;
       rename_record <= '0;
       retire_record <= '0;
-    end else if (write_load) begin
+    end else begin
       write_address <= write_row;
       rename_record <= {write_old_tag, write_new_tag, write_dst, write_dst_valid};
       retire_record <= {write_pc, write_branch, write_sq, write_lq, write_class};
@@ -126,7 +126,7 @@ module rob_bank (
       read_dst <= '0;
       read_new_tag <= '0;
       read_old_tag <= '0;
-    end else if (capture_rename) begin
+    end else begin
       read_dst_valid <= rename_data[0];
       read_dst <= rename_data[6:1];
       read_new_tag <= rename_data[15:7];
@@ -141,7 +141,7 @@ module rob_bank (
       read_sq <= '0;
       read_branch <= '0;
       read_pc <= '0;
-    end else if (capture_retire) begin
+    end else begin
       read_class <= retire_data[3:0];
       read_lq <= retire_data[9:4];
       read_sq <= retire_data[15:10];

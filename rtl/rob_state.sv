@@ -1,5 +1,5 @@
 module rob_state #(
-  parameter int W = 448
+  parameter int W = 512
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -96,7 +96,7 @@ module rob_state #(
         done <= '0;
         exception <= '0;
         redirect <= '0;
-      end else if (row_load) begin
+      end else begin
         if (row_alloc) begin
           valid <= alloc_slot_valid;
           done <= '0;

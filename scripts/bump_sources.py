@@ -3,10 +3,11 @@
 
 import argparse
 
+# core outline of flow/floorplan.py at W = 512
 CORE_X = 2.16
 CORE_Y = 2.16
-CORE_TOP = 125.01
-CORE_RIGHT = 198.72
+CORE_TOP = 123.66
+CORE_RIGHT = 196.56
 MESH_WIDTH = 2.0
 MESH_PITCH = 6.0
 BUMP_PITCH = 50.0

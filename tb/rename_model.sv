@@ -2,7 +2,7 @@
 
 package rename_model_pkg;
 
-  localparam int W = 448;
+  localparam int W = 512;
   localparam int ROWS = W / 8;
   localparam int SLOTS = 8;
   localparam int ENTRIES = W;
