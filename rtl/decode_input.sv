@@ -14,6 +14,7 @@ module decode_input (
 
   logic         ready;
   logic         main_valid;
+  logic [511:0] offered_uop;
   logic [511:0] main_uop;
   logic         skid_valid;
   logic [511:0] skid_uop;
@@ -24,6 +25,10 @@ module decode_input (
   logic         skid_load;
   logic         main_gated_clk;
   logic         skid_gated_clk;
+
+  // The bus is held at zero while no group is offered, so the register
+  // inputs and their hold buffers stay still when the decoder is idle.
+  assign offered_uop = dec_uop & {512{dec_valid}};
 
   // handshake
   assign accept = dec_valid & ready;
@@ -62,7 +67,7 @@ module decode_input (
   );
 
   always_ff @(posedge main_gated_clk) begin
-    main_uop <= skid_valid ? skid_uop : dec_uop;
+    main_uop <= skid_valid ? skid_uop : offered_uop;
   end
 
   // skid buffer
@@ -74,7 +79,7 @@ module decode_input (
   );
 
   always_ff @(posedge skid_gated_clk) begin
-    skid_uop <= dec_uop;
+    skid_uop <= offered_uop;
   end
 
   // clear fields whose valid bit is low
