@@ -234,12 +234,12 @@ core outside the keep-out:
 ============================  ==========================================
 quantity                      value (synthesized netlist at W = 512)
 ============================  ==========================================
-standard cells                78,918 cells, 10,505.3 um2
+standard cells                79,447 cells, 10,536.7 um2
 macros                        16 x 8.36 x 28.0 um, 3,745.3 um2
-core target                   23,520.0 um2
+core target                   23,569.8 um2
 core                          194.40 x 121.50 um (1.600:1), 23,619.6 um2
 die                           198.72 x 125.82 um (2.16 um margin)
-utilization                   62.72% of the core outside the keep-out
+utilization                   62.86% of the core outside the keep-out
 ============================  ==========================================
 
 The core edge stays on the macro grid of eight rows (2.16 um), so macros that
@@ -354,7 +354,9 @@ W      cells    registers  area (um2)   note
 448    73,143   10,528     13,499       no hold multiplexers behind clock
                                         gates, decode register before the
                                         clearing and bypass logic
-512    78,934   11,192     14,175       the same, taken
+512    78,934   11,192     14,175       the same
+512    79,463   11,192     14,206       decode bus held at zero without a
+                                        group, taken
 =====  =======  =========  ===========  =====================================
 
 Registering the core reset at its pin, which lets synthesis keep the reset
@@ -365,4 +367,4 @@ clock gate lost their hold multiplexers, and the decode input register moved
 ahead of the slot clearing and bypass compares) took another 8,800 to 9,500
 cells off without changing the function. W = 512, the planned value, is now
 nearest (6,066 below, against 11,857 below at W = 448), so W is 512 and the
-planned size of the block is corrected to about 79,000 cells.
+planned size of the block is corrected to about 79,500 cells.
