@@ -58,6 +58,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+# Slew is repaired with a fifth in hand after global routing: the scan enable
+# tree came out of the router 13% over the sign-off limit without it.
+export SLEW_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export MIN_ROUTING_LAYER = M2
