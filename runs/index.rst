@@ -39,3 +39,27 @@ Every run that decided something, in order. Timing is at the slow corner with
      - 0
      - 0 (router, DRC deck, LVS)
      - 13,009
+   * - 005 meshed grid, W = 448
+     - GDS, sign-off
+     - +30.7
+     - 0
+     - +6.4
+     - 0
+     - 0 (router, DRC deck, LVS)
+     - 13,023
+   * - 006 partial-load power
+     - trial layouts
+     - +19.8 to +26.8 (flow)
+     - n/a
+     - +5.4 to +8.0 (flow)
+     - 0
+     - 0 (router)
+     - n/a
+   * - 007 whole runs, W = 512
+     - GDS, sign-off
+     - +36.8
+     - 0
+     - +3.7
+     - 0
+     - 0 (router, DRC deck, LVS)
+     - 12,587

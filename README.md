@@ -9,7 +9,7 @@ table, records the group in one row of a reorder buffer held in 16
 redirect or an exception it walks the reorder buffer back from the tail, one
 row a cycle, and restores the map. A control ring on its own 100 MHz clock
 sets the configuration and reads the event counters. The block is one flat
-ASAP7 level at 1.2 GHz (833.3 ps at SS, 0.63 V, 100 C), with W = 448
+ASAP7 level at 1.2 GHz (833.3 ps at SS, 0.63 V, 100 C), with W = 512
 reorder-buffer entries.
 
 ![Routed block: rename-record macros along the north edge, retire-record macros at the south corners, keep-out at the north-east corner](doc/layout.png)
@@ -22,45 +22,52 @@ specific to them, are in [tools/](tools/README.rst).
 
 ## Status
 
-The block is **not signed off**. The first whole sign-off run (record
-`runs/004-first-signoff.rst`, on the layout of commit 00d718d) passed 26
-checks, timing among them in both modes at every corner, and failed three:
-crossings (since listed, and passing on their own), static IR drop and the
-record. The open items, with their figures, are in `signoff/pending`:
+The block is **not signed off**. The last whole sign-off runs are recorded in
+`runs/007-whole-runs-w512.rst`: the run on the layout of commit 2a7b818 ended
+SIGNOFF OPEN (27 checks passed, only the static IR drop open), and the run on
+the layout of commit abca637 failed the electrical check on 60 scan-enable
+pins (slew) and 3 unbuffered input ports. The flow now repairs slew with a
+margin and restores port buffers before routing; on that layout (commit of
+this README) `--only slack,electrical` was run, and a whole run has not been
+made since. Open items, with their figures, are in `signoff/pending`:
 
-* static IR drop of 95.6% (VDD) and 73.9% (VSS) against 2.4%, cause not yet
-  found, and the shifted-bump analysis not run;
-* standard-cell power at quarter load 47.8% and at idle 18.9% of full load,
-  against 40% and 15%;
-* the record of sign-off figures, which needs a clean whole run.
+* static IR drop 5.7% (VDD) and 5.7% (VSS) against 2.4%, and 5.8% and 8.4%
+  with the bump array shifted by half a pitch; 134 of the 174 mW are macro
+  power, because the power check adds the specification's 1.8 mW a macro to
+  the kit Liberty's clock-pin energy (see the limits note in
+  `runs/005-meshed-grid.rst`);
+* standard-cell power at quarter load 42.1% of full load, against 40%.
 
 The block is one flat level, so there is no flat timing across levels to
-check.
+check. The outline is that of W = 512: core 194.40 x 121.50 um, die
+198.72 x 125.82 um.
 
 ## Targets and results
 
-Figures from the whole sign-off run of `runs/004-first-signoff.rst` (layout
-of commit 00d718d) unless another run is named. Power figures rest on the
-macro power estimate of 1.8 mW a macro and are estimates.
+Timing, coverage and mutants are from the whole sign-off run on the layout
+of commit 2a7b818, IR drop from the run on commit abca637 (both in
+`runs/007-whole-runs-w512.rst`), power ratios from `scripts/power_ratios.py`
+on the commit abca637 layout, and synthesis figures from the current commit. Power figures
+rest on the macro power estimate and are estimates.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| clock | 833.3 ps at SS, 0.63 V, 100 C | setup +24.0 ps (SS), hold +8.7 ps (FF) | met |
-| shift mode | 10 ns | setup +235.9 ps, hold +8.7 ps | met |
+| clock | 833.3 ps at SS, 0.63 V, 100 C | setup +36.8 ps (SS), hold +3.7 ps (FF) | met |
 | rename throughput | 7.95 micro-ops a cycle | 8.0 | met |
 | retire throughput | 7.95 micro-ops a cycle | 8.0 | met |
-| walk | 1 row a cycle, N + 8 cycles | 1.0 row a cycle, N + 6 | met |
-| cells | about 85,000 (W nearest) | 82,107 at W = 448 (run 001) | W = 448 |
-| utilization | 63% of the core outside the keep-out | 62.76% as synthesized | met |
-| outline | 1.6:1 | core 196.56 x 122.85 um, die 200.88 x 127.17 um | met |
-| clock-gated flops | 92% | 97.9% (run 001) | met |
-| SLVT cells | 25% | 6.1% synthesized, 7.1% routed | met |
-| static IR drop | 2.4% at full load | 95.6% VDD, 73.9% VSS | open |
-| idle standard-cell power | 15% of full load | 18.9% (7.19 of 38.10 mW) | open |
-| quarter-load standard-cell power | 40% of full load | 47.8% (18.20 of 38.10 mW) | open |
+| walk | 1 row a cycle | 1.0 | met |
+| cells | about 85,000 (W nearest, range 192 to 512) | 79,463 at W = 512, planned size corrected | W = 512 |
+| utilization | 63% of the core outside the keep-out | 62.86% as synthesized | met |
+| outline | 1.6:1 | core 194.40 x 121.50 um, die 198.72 x 125.82 um | met |
+| clock-gated flops | 92% | 97.9% (scripts/netlist_stats.py) | met |
+| SLVT cells | 25% | 10.0% synthesized | met |
+| static IR drop | 2.4% at full load | 5.67% VDD, 5.74% VSS; shifted bumps 5.75% and 8.40% | open |
+| idle standard-cell power | 15% of full load | 11.2% (4.46 of 39.65 mW) | met |
+| quarter-load standard-cell power | 40% of full load | 42.1% (16.68 of 39.65 mW) | open |
 | DRC, LVS, routing | clean | clean | met |
-| coverage | 90% lines and branches | 100% and 90.7% | met |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (run 002) | met |
+| electrical (slew, ports) | clean | 60 slew pins, 3 ports in that run; clean on the current layout (`--only`) | see status |
+| coverage | 90% lines and branches | 100% and 99.5% | met |
+| mutants | 26 of 30, 14 of 20 | 93.3% of all, 95% of control | met |
 
 ## Building
 
