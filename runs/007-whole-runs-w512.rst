@@ -44,8 +44,16 @@ after routing; timing repair had taken the input buffers off three decode
 ports, which now feed the AND gates that hold the bus at zero. The flow now
 repairs slew with a 20% margin after global routing and gives every input
 port that meets logic a buffer again before routing. On the new layout only
-slack and electrical were checked (``--only slack,electrical``); a whole run
-has not been made on it.
+slack and electrical were checked (``--only slack,electrical``)::
+
+    FAIL  electrical   12 of 13 items passed, 596 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: dis_ready
+    PASS  slack        36 of 36 items passed, 598 s
+
+The slew misses are gone. The port buffer of ``dis_ready`` was restored
+before global routing and taken off again by the repair that follows it, so
+the restoration must move after that repair. A whole run has not been made
+on this layout.
 
 The same layout with the bump array shifted by half a pitch
 (``signoff/rename_retire_shifted.toml``, ``--only ir``):

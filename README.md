@@ -27,16 +27,20 @@ The block is **not signed off**. The last whole sign-off runs are recorded in
 SIGNOFF OPEN (27 checks passed, only the static IR drop open), and the run on
 the layout of commit abca637 failed the electrical check on 60 scan-enable
 pins (slew) and 3 unbuffered input ports. The flow now repairs slew with a
-margin and restores port buffers before routing; on that layout (commit of
-this README) `--only slack,electrical` was run, and a whole run has not been
-made since. Open items, with their figures, are in `signoff/pending`:
+margin and restores port buffers before routing. On that layout (commit
+cb37dba) `--only slack,electrical` gave slack 36 of 36 and electrical 12 of
+13: the slew misses are gone, but `dis_ready` meets logic with no buffer,
+because the repair after global routing took its buffer off again. A whole
+run has not been made since. Open items, with their figures, are in `signoff/pending`:
 
 * static IR drop 5.7% (VDD) and 5.7% (VSS) against 2.4%, and 5.8% and 8.4%
   with the bump array shifted by half a pitch; 134 of the 174 mW are macro
   power, because the power check adds the specification's 1.8 mW a macro to
   the kit Liberty's clock-pin energy (see the limits note in
   `runs/005-meshed-grid.rst`);
-* standard-cell power at quarter load 42.1% of full load, against 40%.
+* standard-cell power at quarter load 42.1% of full load, against 40%;
+* the `dis_ready` port buffer (electrical) and the record of a whole run on
+  the current layout.
 
 The block is one flat level, so there is no flat timing across levels to
 check. The outline is that of W = 512: core 194.40 x 121.50 um, die
@@ -65,7 +69,7 @@ rest on the macro power estimate and are estimates.
 | idle standard-cell power | 15% of full load | 11.2% (4.46 of 39.65 mW) | met |
 | quarter-load standard-cell power | 40% of full load | 42.1% (16.68 of 39.65 mW) | open |
 | DRC, LVS, routing | clean | clean | met |
-| electrical (slew, ports) | clean | 60 slew pins, 3 ports in that run; clean on the current layout (`--only`) | see status |
+| electrical (slew, ports) | clean | 60 slew pins, 3 ports in that run; 1 port (`dis_ready`) on the current layout (`--only`) | open |
 | coverage | 90% lines and branches | 100% and 99.5% | met |
 | mutants | 26 of 30, 14 of 20 | 93.3% of all, 95% of control | met |
 
