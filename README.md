@@ -14,7 +14,8 @@ reorder-buffer entries.
 
 ![Routed block: rename-record macros along the north edge, retire-record macros at the south corners, keep-out at the north-east corner](doc/layout.png)
 
-The specification is in [doc/](doc/): the design plan (`doc/plan.rst`), the
+The picture shows the routed layout of commit 2a7b818, without the M8 and M9
+meshes. The specification is in [doc/](doc/): the design plan (`doc/plan.rst`), the
 interface description (`doc/interface.rst`), the integration notes
 (`doc/integration.rst`) and the design review (`doc/design_review.rst`). Runs
 are recorded in [runs/](runs/). The tools that run each step, and everything
