@@ -15,7 +15,8 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-# every macro is read and written in every cycle of the full-load workload (estimate)
+# 1.8 mW for a macro accessed in every cycle; every macro is read and written in every
+# cycle of the full-load workload (estimate)
 macro_mw.fakeregfile_64x64 = 1.8
 
 # clocks by mode
@@ -97,3 +98,9 @@ min = 7.95
 [[goal]]
 figure = "bench_walk_rows_per_cycle"
 min = 1.0
+
+# outline at RTL freeze: core 194.40 x 121.50 um at 63% utilization outside the
+# keep-out and 1.6:1, die 198.72 x 125.82 um
+[[goal]]
+figure = "die_area_um2"
+max = 25003
