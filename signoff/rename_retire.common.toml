@@ -8,9 +8,13 @@ synth = "build/synth/rename_retire.v"
 def = "build/pnr/results/asap7/rename_retire/base/6_final.def"
 gds = "build/pnr/results/asap7/rename_retire/base/6_final.gds"
 
+# The kit's view carries a placeholder clock-pin energy (1.345 pJ an edge).
+# The copy, written by scripts/macro_liberty.py, leaves the pins' internal
+# power out, so that the limits' macro power stands for the macro alone.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
+lib = { slow = "build/macros/fakeregfile_64x64.lib", typical = "build/macros/fakeregfile_64x64.lib", fast = "build/macros/fakeregfile_64x64.lib" }
 
 [[mode]]
 name = "func"
