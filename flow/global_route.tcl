@@ -6,32 +6,4 @@
 set_global_routing_layer_adjustment M4-M7 0.10
 
 # input buffers
-# Timing repair can take the buffer off an input port, so that the port
-# meets logic directly. Each such port gets a buffer back before routing.
-set block [ord::get_db_block]
-set restored 0
-foreach port [$block getBTerms] {
-  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set net [$port getNet]
-  if {$net eq "NULL" || [$port getName] in {core_clk ring_clk}} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {![string match BUF* $master] && ![string match HB* $master]} {
-      set bare 1
-    }
-  }
-  if {$bare} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
-      -buffer_name port_buffer_$restored -net_name port_net_$restored
-    incr restored
-  }
-}
-if {$restored > 0} {
-  detailed_placement
-}
-puts "input buffers: $restored ports buffered again"
+source $::env(FLOW_DIR)/port_buffers.tcl
