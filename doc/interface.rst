@@ -162,10 +162,15 @@ bits     field       description
 74:37    payload     copy of decode bits 63:26
 =======  ==========  =====================================================
 
-Every output bit is defined in every cycle. While ``dis_valid`` is low,
-``dis_uop`` and ``dis_row`` are zero. In a presented group, every field of an
-invalid slot is zero, and the tag and busy bit of a source or destination whose
-valid bit is clear are zero.
+Every output bit is defined in every cycle. In a presented group, every field
+of an invalid slot is zero, and the tag and busy bit of a source or destination
+whose valid bit is clear are zero. While ``dis_valid`` is low, ``dis_uop`` and
+``dis_row`` keep exactly the values that they had in the last cycle in which
+``dis_valid`` was high, also when a redirect or an exception squashed that
+group. They are zero from reset until the first group is presented. The busy
+bits of a group that waits on ``dis_ready`` clear as completions arrive (see
+Timing rules), but the held copy of a group that has been taken no longer
+changes.
 
 A source tag is the mapping of its architectural register after every older
 micro-op has been renamed: the destination tag of the latest earlier slot in
@@ -221,11 +226,15 @@ cmt_exception_pc        out        21     its program counter
 ======================  =========  =====  ==============================================
 
 One row commits in a cycle at most. Slots commit in the same cycle as each
-other, the older row before the younger. Fields of a slot whose
-``cmt_valid`` bit is clear are zero. ``cmt_row`` is zero in a cycle with no
-commit and no exception report. The ``cmt_exception_`` fields are zero while
-``cmt_exception`` is low. The exception report tells the core to flush; the
-partition itself recovers its state (see Exceptions).
+other, the older row before the younger. In a cycle with a commit or an
+exception report, ``cmt_row`` is the row that commits or reports, the fields
+of a slot whose ``cmt_valid`` bit is clear are zero, and the
+``cmt_exception_`` fields are zero while ``cmt_exception`` is low. In a cycle
+with neither, ``cmt_valid`` is zero and ``cmt_exception`` is low, and every
+other ``cmt_`` field keeps the value of the last cycle that had a commit or an
+exception report. These fields are zero from reset until the first such
+cycle. The exception report tells the core to flush; the partition itself
+recovers its state (see Exceptions).
 
 A row commits when every live entry in it is done. A committed entry's old tag
 is returned to the free-list bank of its slot. An entry that completed with

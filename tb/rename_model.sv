@@ -75,6 +75,18 @@ package rename_model_pkg;
     longint amount;
   } counter_event_t;
 
+  // every cmt_ field but cmt_valid and cmt_exception
+  typedef struct packed {
+    bit [5:0]  row;
+    bit [31:0] uop_class;
+    bit [47:0] lq;
+    bit [47:0] sq;
+    bit [39:0] branch;
+    bit [7:0]  redirect;
+    bit [8:0]  exception_rob;
+    bit [20:0] exception_pc;
+  } commit_fields_t;
+
   function automatic decoded_slot_t decode_slot(bit [63:0] bits);
     decoded_slot_t slot;
     slot.valid = bits[0];
@@ -115,6 +127,11 @@ package rename_model_pkg;
     int             exception_index;
     bit             counting;
     presented_t     port_view;
+    bit [599:0]     held_uop;
+    bit [5:0]       held_row;
+    longint         held_dispatch_cycle;
+    commit_fields_t held_commit;
+    longint         held_commit_cycle;
     counter_event_t counter_log [COUNTERS][$];
     longint         counter_total [COUNTERS];
     string          name;
@@ -157,6 +174,11 @@ package rename_model_pkg;
       exception_pending = 0;
       exception_index = 0;
       counting = 1;
+      held_uop = '0;
+      held_row = '0;
+      held_dispatch_cycle = -1;
+      held_commit = '0;
+      held_commit_cycle = -1;
       for (int n = 0; n < COUNTERS; n++) begin
         counter_log[n].delete();
         counter_total[n] = 0;
@@ -187,6 +209,11 @@ package rename_model_pkg;
       other.exception_index = exception_index;
       other.counting = counting;
       other.port_view = port_view;
+      other.held_uop = held_uop;
+      other.held_row = held_row;
+      other.held_dispatch_cycle = held_dispatch_cycle;
+      other.held_commit = held_commit;
+      other.held_commit_cycle = held_commit_cycle;
       for (int n = 0; n < COUNTERS; n++) begin
         other.counter_log[n] = counter_log[n];
         other.counter_total[n] = counter_total[n];
@@ -432,6 +459,18 @@ package rename_model_pkg;
       return value;
     endfunction
 
+    // dispatch port between groups
+
+    function void hold_dispatch(bit [599:0] uop, bit [5:0] row, longint cycle);
+      held_uop = uop;
+      held_row = row;
+      held_dispatch_cycle = cycle;
+    endfunction
+
+    function string held_source(longint from_cycle);
+      return from_cycle < 0 ? "zero from reset" : $sformatf("held from cycle %0d", from_cycle);
+    endfunction
+
     // completions
 
     function string complete(int index, bit exception, bit redirect, bit dst_valid, bit [8:0] tag, longint cycle);
@@ -565,6 +604,31 @@ package rename_model_pkg;
       return 1;
     endfunction
 
+    function string commit_difference(commit_fields_t expected, commit_fields_t seen);
+      if (seen.row != expected.row) begin
+        return $sformatf("cmt_row expected %0d, seen %0d", expected.row, seen.row);
+      end
+      if (seen.uop_class != expected.uop_class) begin
+        return $sformatf("cmt_class expected 0x%0h, seen 0x%0h", expected.uop_class, seen.uop_class);
+      end
+      if (seen.lq != expected.lq) begin
+        return $sformatf("cmt_lq expected 0x%0h, seen 0x%0h", expected.lq, seen.lq);
+      end
+      if (seen.sq != expected.sq) begin
+        return $sformatf("cmt_sq expected 0x%0h, seen 0x%0h", expected.sq, seen.sq);
+      end
+      if (seen.branch != expected.branch) begin
+        return $sformatf("cmt_branch expected 0x%0h, seen 0x%0h", expected.branch, seen.branch);
+      end
+      if (seen.redirect != expected.redirect) begin
+        return $sformatf("cmt_redirect expected %b, seen %b", expected.redirect, seen.redirect);
+      end
+      if (seen.exception_rob != expected.exception_rob) begin
+        return $sformatf("cmt_exception_rob expected %0d, seen %0d", expected.exception_rob, seen.exception_rob);
+      end
+      return $sformatf("cmt_exception_pc expected 0x%0h, seen 0x%0h", expected.exception_pc, seen.exception_pc);
+    endfunction
+
     function string check_commit(longint cycle, bit [7:0] valid, bit [5:0] row, bit [31:0] uop_class,
                                  bit [47:0] lq, bit [47:0] sq, bit [39:0] branch, bit [7:0] redirect,
                                  bit exception, bit [8:0] exception_rob, bit [20:0] exception_pc, int slack);
@@ -574,14 +638,17 @@ package rename_model_pkg;
       longint   deadline;
       bit       ready;
       int       base;
+      commit_fields_t seen;
+      commit_fields_t want;
 
+      seen = {row, uop_class, lq, sq, branch, redirect, exception_rob, exception_pc};
       pass_empty_rows();
       ready = head_ready(slots, excepting, earliest);
 
       if (valid == 0 && !exception) begin
-        if (row != 0 || uop_class != 0 || lq != 0 || sq != 0 || branch != 0 || redirect != 0 ||
-            exception_rob != 0 || exception_pc != 0) begin
-          return "cmt_ fields not zero in a cycle with no commit and no exception report";
+        if (seen != held_commit) begin
+          return $sformatf("no commit and no exception report: %s (%s)", commit_difference(held_commit, seen),
+                           held_source(held_commit_cycle));
         end
         if (ready) begin
           deadline = earliest > last_commit_cycle + 1 + rows_passed ? earliest : last_commit_cycle + 1 + rows_passed;
@@ -618,12 +685,19 @@ package rename_model_pkg;
       end
 
       base = head_row * SLOTS;
+      want = '0;
+      want.row = 6'(head_row);
       for (int s = 0; s < SLOTS; s++) begin
         bit [3:0] want_class = slots[s] ? rob[base + s].uop_class : 4'b0;
         bit [5:0] want_lq = slots[s] ? rob[base + s].payload[5:0] : 6'b0;
         bit [5:0] want_sq = slots[s] ? rob[base + s].payload[11:6] : 6'b0;
         bit [4:0] want_branch = slots[s] ? rob[base + s].payload[16:12] : 5'b0;
         bit       want_redirect = slots[s] ? rob[base + s].redirect : 1'b0;
+        want.uop_class[4 * s +: 4] = want_class;
+        want.lq[6 * s +: 6] = want_lq;
+        want.sq[6 * s +: 6] = want_sq;
+        want.branch[5 * s +: 5] = want_branch;
+        want.redirect[s] = want_redirect;
         if (uop_class[4 * s +: 4] != want_class || lq[6 * s +: 6] != want_lq || sq[6 * s +: 6] != want_sq ||
             branch[5 * s +: 5] != want_branch || redirect[s] != want_redirect) begin
           return $sformatf("row %0d slot %0d commit fields expected class %0d lq %0d sq %0d branch %0d redirect %0d, seen %0d %0d %0d %0d %0d",
@@ -638,9 +712,13 @@ package rename_model_pkg;
           return $sformatf("exception report expected rob %0d pc 0x%0h, seen rob %0d pc 0x%0h",
                            want_rob, want_pc, exception_rob, exception_pc);
         end
+        want.exception_rob = want_rob;
+        want.exception_pc = want_pc;
       end else if (exception_rob != 0 || exception_pc != 0) begin
         return "cmt_exception_ fields not zero while cmt_exception is low";
       end
+      held_commit = want;
+      held_commit_cycle = cycle;
 
       for (int s = 0; s < SLOTS; s++) begin
         if (slots[s]) begin

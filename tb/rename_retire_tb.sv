@@ -268,6 +268,8 @@ module rename_retire_tb;
   longint last_exception_cycle = -100;
   longint renamed_uops_seen = 0;
   longint retired_uops_seen = 0;
+  longint held_dispatch_cycles = 0;
+  longint held_commit_cycles = 0;
   longint last_progress_cycle = 0;
   bit     quiet_history [64] = '{default: 0};
 
@@ -542,8 +544,21 @@ module rename_retire_tb;
   function automatic void check_dispatch(bit valid, bit [599:0] uop, bit [5:0] row);
     string results [$];
     if (!valid) begin
-      if (uop != '0 || row != '0) begin
-        fail("Renamed group", "dis_uop or dis_row not zero while dis_valid is low");
+      foreach (hypotheses[i]) begin
+        rename_model model = hypotheses[i];
+        if (row != model.held_row) begin
+          results.push_back($sformatf("dis_valid low: dis_row expected %0d, seen %0d (%s)", model.held_row, row,
+                                      model.held_source(model.held_dispatch_cycle)));
+        end else if (uop != model.held_uop) begin
+          results.push_back($sformatf("dis_valid low: %s (%s)", uop_difference(model.held_uop, uop),
+                                      model.held_source(model.held_dispatch_cycle)));
+        end else begin
+          results.push_back("");
+        end
+      end
+      keep_hypotheses(results, "Renamed group");
+      if (hypotheses[0].held_dispatch_cycle >= 0) begin
+        held_dispatch_cycles++;
       end
       if (port_busy) begin
         if (recovery_due || cycle <= last_recovery_cycle + 1 || cycle <= last_exception_cycle + 1) begin
@@ -564,6 +579,7 @@ module rename_retire_tb;
         end else if (uop != expected) begin
           results.push_back($sformatf("waiting group %0d: %s", port_serial, uop_difference(expected, uop)));
         end else begin
+          hypotheses[i].hold_dispatch(expected, hypotheses[i].port_view.row, cycle);
           results.push_back("");
         end
       end
@@ -588,6 +604,7 @@ module rename_retire_tb;
           if (uop != expected) begin
             error = uop_difference(expected, uop);
           end
+          hypotheses[i].hold_dispatch(expected, view.row, cycle);
         end
         results.push_back(error == "" ? "" : $sformatf("group %0d (accepted in cycle %0d): %s", group.serial,
                                                       group.accept_cycle, error));
@@ -679,6 +696,9 @@ module rename_retire_tb;
                                                    slack));
     end
     keep_hypotheses(results, "Commits and exception report / Timing rules, Retire");
+    if (cmt_valid == 0 && !cmt_exception && hypotheses[0].held_commit_cycle >= 0) begin
+      held_commit_cycles++;
+    end
     retired_uops_seen += $countones(cmt_valid);
     if (cmt_exception) begin
       exceptions_seen++;
@@ -1108,6 +1128,10 @@ module rename_retire_tb;
       core_reset_acts();
       if (dec_ready !== 1'b0 || dis_valid !== 1'b0 || cmt_valid !== '0 || cmt_exception !== 1'b0) begin
         fail("Clocks and resets", "dec_ready, dis_valid, cmt_valid or cmt_exception high while core_rst_n is low");
+      end
+      if ({dis_uop, dis_row} !== '0 || {cmt_row, cmt_class, cmt_lq, cmt_sq, cmt_branch, cmt_redirect, cmt_exception_rob,
+                                        cmt_exception_pc} !== '0) begin
+        fail("Renamed group / Commits and exception report", "dis_ or cmt_ fields not zero while core_rst_n is low");
       end
     end else if (reset_acted) begin
       if (in_reset) begin
@@ -1583,6 +1607,8 @@ module rename_retire_tb;
 
   task automatic finish_run();
     wait_cycles(4);
+    $display("held outputs compared: dispatch in %0d cycles, commit in %0d cycles", held_dispatch_cycles,
+             held_commit_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
     end
