@@ -30,6 +30,7 @@ module rename_output (
   logic         in_move;
   logic         out_take;
   logic         out_load;
+  logic         out_busy_load;
   logic         skid_load;
   logic         out_gated_clk;
   logic         out_busy_gated_clk;
@@ -60,7 +61,9 @@ module rename_output (
   assign in_ready = !skid_valid;
   assign in_move = in_valid & !skid_valid;
   assign out_take = !out_valid | dis_ready;
-  assign out_load = flush | (out_take & (out_valid | in_valid));
+  // the fields hold while no group is presented
+  assign out_load = !flush & out_take & (skid_valid | in_move);
+  assign out_busy_load = out_load | (any_clear & out_valid & !dis_ready & !flush);
   assign skid_load = in_move & !out_take;
 
   always_ff @(posedge clk) begin
@@ -94,26 +97,18 @@ module rename_output (
     if (!rst_n) begin
       out_fields <= '0;
       out_row <= '0;
+    end else if (skid_valid) begin
+      out_fields <= skid_fields;
+      out_row <= skid_row;
     end else begin
-      if (flush) begin
-        out_fields <= '0;
-        out_row <= '0;
-      end else if (skid_valid) begin
-        out_fields <= skid_fields;
-        out_row <= skid_row;
-      end else if (in_move) begin
-        out_fields <= in_fields;
-        out_row <= in_row;
-      end else begin
-        out_fields <= '0;
-        out_row <= '0;
-      end
+      out_fields <= in_fields;
+      out_row <= in_row;
     end
   end
 
   clock_gate u_out_busy_gate (
     .clk         (clk),
-    .enable      (out_load | any_clear | !rst_n),
+    .enable      (out_busy_load | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_busy_gated_clk)
   );
@@ -121,18 +116,12 @@ module rename_output (
   always_ff @(posedge out_busy_gated_clk) begin
     if (!rst_n) begin
       out_busy <= '0;
-    end else if (out_load) begin
-      if (flush) begin
-        out_busy <= '0;
-      end else if (skid_valid) begin
-        out_busy <= skid_busy_kept;
-      end else if (in_move) begin
-        out_busy <= in_busy;
-      end else begin
-        out_busy <= '0;
-      end
-    end else if (any_clear) begin
+    end else if (!out_load) begin
       out_busy <= out_busy_kept;
+    end else if (skid_valid) begin
+      out_busy <= skid_busy_kept;
+    end else begin
+      out_busy <= in_busy;
     end
   end
 

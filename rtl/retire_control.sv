@@ -217,7 +217,10 @@ module retire_control #(
   assign retire_push_valid = commit & read_dst_valid;
   assign retire_push_tag = read_old_tag;
 
-  // commit port, zero where nothing commits
+  // commit port
+  // The valid bits load once more after a commit to return to zero. The
+  // fields load only with a commit or a report and otherwise hold, so that
+  // the port does not toggle back to zero between rows.
   logic [31:0] class_masked;
   logic [47:0] lq_masked;
   logic [47:0] sq_masked;
@@ -226,6 +229,8 @@ module retire_control #(
   logic        port_loaded;
   logic        port_load;
   logic        port_clk;
+  logic        field_load;
+  logic        field_clk;
 
   always_comb begin
     commit_count = '0;
@@ -238,8 +243,8 @@ module retire_control #(
     end
   end
 
-  // the port registers load once more after a commit to return to zero
   assign port_load = c_valid | port_loaded;
+  assign field_load = |commit | report;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -259,28 +264,41 @@ module retire_control #(
   always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       cmt_valid <= '0;
+      cmt_exception <= 1'b0;
+      event_retired_uops <= '0;
+    end else begin
+      cmt_valid <= commit;
+      cmt_exception <= report;
+      event_retired_uops <= commit_count;
+    end
+  end
+
+  clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (field_load | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    if (!rst_n) begin
       cmt_row <= '0;
       cmt_class <= '0;
       cmt_lq <= '0;
       cmt_sq <= '0;
       cmt_branch <= '0;
       cmt_redirect <= '0;
-      cmt_exception <= 1'b0;
       cmt_exception_rob <= '0;
       cmt_exception_pc <= '0;
-      event_retired_uops <= '0;
     end else begin
-      cmt_valid <= commit;
-      cmt_row <= (|commit || report) ? c_row : 6'd0;
+      cmt_row <= c_row;
       cmt_class <= class_masked;
       cmt_lq <= lq_masked;
       cmt_sq <= sq_masked;
       cmt_branch <= branch_masked;
       cmt_redirect <= c_redirect & commit;
-      cmt_exception <= report;
       cmt_exception_rob <= report ? {c_row, c_exception_slot} : 9'd0;
       cmt_exception_pc <= report ? read_pc[21*c_exception_slot +: 21] : 21'd0;
-      event_retired_uops <= commit_count;
     end
   end
 
