@@ -1,14 +1,12 @@
 # macro clocks
-# Each macro gets a buffer of its own beside its clock pins, because the two
-# pins load a leaf net with 50 fF and would make its registers late. The
-# buffer first hangs from the nearest tree net of the macro's clock, and
-# then moves up the tree, one level a step, while the macro clock comes
-# later than 50 ps before the mean register arrival. That lead would cover
-# the macro's 50 ps hold on its inputs.
+# Each macro clock pin has a clock gate of its own beside the macro. The
+# gate hangs from the tree net, at the level of the tree that brings its
+# macro clock nearest 50 ps before the mean register arrival. That lead
+# covers the macro's 50 ps hold on its inputs. At each level the nearest
+# net is tried.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set hold_lead 50.0
-set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
 
 set register_arrivals {}
 foreach pin [get_pins -hierarchical */CLK] {
@@ -20,7 +18,7 @@ set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $regis
 set target [expr {$mean_arrival - $hold_lead}]
 puts [format "cts: mean register clock arrival %.1f ps, macro target %.1f ps" $mean_arrival $target]
 
-# tree nets with the net that their buffers hang from
+# tree nets with their root net and their level below it
 set tree_nets {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -31,88 +29,70 @@ foreach inst [$block getInsts] {
     continue
   }
   set root [[$inst findITerm A] getNet]
+  set level 1
   while {1} {
     set driver [$root getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set root [[[$driver getInst] findITerm A] getNet]
+    incr level
   }
   lassign [$inst getLocation] x y
-  lappend tree_nets [list [$output getNet] [$root getName] $x $y]
+  lappend tree_nets [list [$output getNet] [$root getName] $level $x $y]
 }
+set levels [lsort -integer -unique [lmap entry $tree_nets {lindex $entry 2}]]
 
-set buffers {}
-set macro_index 0
-foreach inst_name [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]] {
-  set inst [$block findInst $inst_name]
-  set pins [lsearch -all -inline -exact -index 0 $::macro_clock_pins $inst_name]
-  set original_net [lindex $pins 0 2]
-  lassign [[$inst findITerm [lindex $pins 0 1]] getAvgXY] found pin_x pin_y
-
-  set best [$block findNet $original_net]
-  set best_distance 1e12
+# the nearest net of each level, for each gate
+set gates {}
+foreach entry $::macro_clock_gates {
+  lassign $entry gate_name original_net macro_pin
+  set gate [$block findInst $gate_name]
+  $gate swapMaster $gate_master
+  lassign [$gate getLocation] gate_x gate_y
+  set nearest [dict create 0 [list [$block findNet $original_net] 0]]
   foreach candidate $tree_nets {
-    lassign $candidate net root x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$root eq $original_net && $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    lassign $candidate net root level x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$root eq $original_net && (![dict exists $nearest $level] || $distance < [lindex [dict get $nearest $level] 1])} {
+      dict set nearest $level [list $net $distance]
     }
   }
+  lappend gates [list $gate [get_pins $macro_pin] $nearest]
+}
 
-  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$macro_index"]
-  set net [odb::dbNet_create $block "macro_clock_$macro_index"]
-  $net setSigType CLOCK
-  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  foreach entry $pins {
-    [$inst findITerm [lindex $entry 1]] connect $net
+set best [dict create]
+foreach level [linsert $levels 0 0] {
+  foreach entry $gates {
+    lassign $entry gate pin nearest
+    if {[dict exists $nearest $level]} {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect [lindex [dict get $nearest $level] 0]
+    }
   }
-  lappend buffers [list $buffer [get_pins $inst_name/[lindex $pins 0 1]]]
-  incr macro_index
+  estimate_parasitics -placement
+  foreach entry $gates {
+    lassign $entry gate pin nearest
+    if {![dict exists $nearest $level]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![dict exists $best $gate] || abs($arrival - $target) < abs([lindex [dict get $best $gate] 1] - $target)} {
+      dict set best $gate [list [lindex [dict get $nearest $level] 0] $arrival $level]
+    }
+  }
+}
+dict for {gate choice} $best {
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [lindex $choice 0]
 }
 global_connect
 detailed_placement
-
-# A net higher up comes earlier but lies farther away, so each buffer keeps
-# the feed at which its macro clock came nearest the target.
-set nearest [dict create]
-for {set step 0} {$step < 6} {incr step} {
-  estimate_parasitics -placement
-  set moved 0
-  foreach entry $buffers {
-    lassign $entry buffer pin
-    set arrival [get_property $pin arrival_max_rise]
-    set feed [[$buffer findITerm A] getNet]
-    if {![dict exists $nearest $buffer] || abs($arrival - $target) < abs([lindex [dict get $nearest $buffer] 1] - $target)} {
-      dict set nearest $buffer [list $feed $arrival]
-    }
-    if {$arrival <= $target} {
-      continue
-    }
-    set driver [$feed getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
-    incr moved
-  }
-  if {$moved == 0} {
-    break
-  }
-}
-dict for {buffer best} $nearest {
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [lindex $best 0]
-}
 estimate_parasitics -placement
-set macro_arrivals [lmap entry $buffers {get_property [lindex $entry 1] arrival_max_rise}]
-puts [format "cts: %d macros clocked through buffers of their own, arrivals %.1f to %.1f ps" \
-  $macro_index [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+set macro_arrivals [lmap entry $gates {get_property [lindex $entry 1] arrival_max_rise}]
+puts [format "cts: %d macro clock pins clocked through gates of their own, arrivals %.1f to %.1f ps, tree levels %s" \
+  [llength $gates] [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] \
+  [lsort -integer [lmap choice [dict values $best] {lindex $choice 2}]]]
 
 # timing repair against the constraints as signed off
 # The platform bars the HB delay cells with the other xp cells. Hold repair

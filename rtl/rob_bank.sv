@@ -84,6 +84,7 @@ module rob_bank (
   // macros
   regfile_64x64 u_rename (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (rename_read_enable),
     .read_address  (read_address),
     .read_data     (rename_data),
@@ -94,6 +95,7 @@ module rob_bank (
 
   regfile_64x64 u_retire (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (retire_read_enable),
     .read_address  (read_address),
     .read_data     (retire_data),
