@@ -8,12 +8,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 
-# M6 is the busiest signal layer, so its straps are narrow and stand at
-# twice the M5 pitch.
-add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+# Most of the drop below the mesh lies in the vias from M7 down to M5, so
+# M5, M6 and M7 share one pitch, which puts a via stack at every crossing,
+# and M5 and M6 are wide enough for several cuts a junction.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 
 # M8 and M9 carry power alone, so they are a mesh of the widest straps that
 # the technology allows (2 um, which needs 1 um to its neighbour). With a
