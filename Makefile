@@ -9,38 +9,96 @@ include tools/checks.mk
 
 SIGNOFF_CONFIG = signoff/rename_retire.toml
 SIGNOFF_OUT = build/signoff
+MACRO_LIB_COPY = build/macros/fakeregfile_64x64.lib
 
 help:
-	@echo "targets: synth layout route gds views bench early check-floorplan checks equiv signoff ci"
+	@echo "targets: synth layout route gds views bench early check-floorplan checks own-checks equiv signoff ci"
 
 # rtl checks and the bench on the sign-off command's own simulator
-bench:
+bench: $(MACRO_LIB_COPY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-function:
+function: $(MACRO_LIB_COPY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# macro power model for sign-off
+$(MACRO_LIB_COPY): $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib scripts/macro_liberty.py
+	python3 scripts/macro_liberty.py $< $@
+
+macro-lib: $(MACRO_LIB_COPY)
 
 # layout stages
 layout: pnr-place
 route: pnr-route
 gds: pnr-final
 
-early: $(PNR_RESULTS)/3_place.def
+early: $(PNR_RESULTS)/3_place.def $(MACRO_LIB_COPY)
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
 check-floorplan:
 	$(MAKE) pnr-check PNR_STAGE=3_place
 
 # own checks that the sign-off command does not make
-checks: $(SYNTH_NETLIST)
+QUICK_CHECKS = netlist-synth netlist-routed utilization scan-sim reset-sim reset-sim-netlist
+OWN_CHECKS = $(QUICK_CHECKS) ir-shifted power-ratios
+
+# A pending row opens the ir check of an --only run, so its items decide.
+ir-shifted: $(MACRO_LIB_COPY)
+	rm -f $(SIGNOFF_OUT)/ir-shifted/report.json
+	signoff run signoff/rename_retire_shifted.toml --only ir --out $(SIGNOFF_OUT)/ir-shifted; \
+	  python3 scripts/signoff_items.py $(SIGNOFF_OUT)/ir-shifted/report.json ir
+
+power-ratios: $(MACRO_LIB_COPY)
+
+# The synthesized netlist is read as it stands, because a rule for it would
+# start synthesis whenever the RTL is newer.
+netlist-synth:
 	python3 scripts/netlist_stats.py $(SYNTH_NETLIST) --min-gated 92 --max-slvt 25
 
-signoff:
+netlist-routed: $(ROUTED_NETLIST)
+	python3 scripts/netlist_stats.py $< --min-gated 92 --max-slvt 25
+
+ROUTED_DEF ?= $(ROUTED_DB:.odb=.def)
+PLACED_DEF ?= $(PNR_RESULTS)/3_place.def
+
+utilization: $(ROUTED_DEF) $(PLACED_DEF)
+	python3 scripts/utilization.py $^ --netlist $(PNR_RESULTS)/1_2_yosys.v $(addprefix --lef ,$(PNR_LEFS))
+
+# Every check runs even after a failure, and the summary names each one.
+define run_checks
+mkdir -p $(CHECKS_DIR)/own; \
+failed=(); \
+for check in $(1); do \
+  start=$$SECONDS; \
+  if $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/own/$$check.log 2>&1; then \
+    printf '%-18s passed in %d s\n' $$check $$((SECONDS - start)); \
+  else \
+    failed+=($$check); \
+    printf '%-18s FAILED in %d s, last lines of %s:\n' $$check $$((SECONDS - start)) $(CHECKS_DIR)/own/$$check.log; \
+    tail -12 $(CHECKS_DIR)/own/$$check.log | sed 's/^/    | /'; \
+  fi; \
+done; \
+echo "$$(( $(words $(1)) - $${#failed[@]} )) passed, $${#failed[@]} failed"; \
+[ $${#failed[@]} -eq 0 ]
+endef
+
+checks:
+	@$(call run_checks,$(QUICK_CHECKS))
+
+own-checks: $(MACRO_LIB_COPY)
+	@$(call run_checks,$(OWN_CHECKS))
+
+# Only SIGNOFF PASS counts, because OPEN and PARTIAL also exit with 0.
+signoff-run: $(MACRO_LIB_COPY)
+	mkdir -p $(CHECKS_DIR)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/rename_retire | tee $(CHECKS_DIR)/signoff.log; \
+	  grep -q '^SIGNOFF PASS' $(CHECKS_DIR)/signoff.log
+
+signoff: $(MACRO_LIB_COPY)
 	$(MAKE) synth
 	$(MAKE) pnr-final
 	$(MAKE) views
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/rename_retire
-	$(MAKE) reset-sim scan-sim power-ratios
+	@$(call run_checks,signoff-run $(OWN_CHECKS))
 
 # the last netlist of the layout flow against the RTL
 equiv-final: routed-netlist
@@ -49,4 +107,5 @@ equiv-final: routed-netlist
 ci:
 	bash scripts/ci.sh
 
-.PHONY: help bench function layout route gds early check-floorplan checks equiv-final signoff ci
+.PHONY: macro-lib help bench function layout route gds early check-floorplan checks own-checks ir-shifted \
+	netlist-synth netlist-routed utilization signoff-run equiv-final signoff ci

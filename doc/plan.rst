@@ -336,6 +336,71 @@ clocks, so no lockup latch is needed, and no chain ends on a synchronizer's
 first stage. The scan ports are declared in the RTL, with ``scan_out`` tied
 low there.
 
+Own checks
+~~~~~~~~~~
+
+The sign-off command leaves several targets of the specification
+unmeasured. ``make own-checks`` measures them on the routed layout, and
+``make signoff`` runs them after the whole sign-off run. Every check runs even
+when an earlier one fails, and the run ends with the count of passed and
+failed checks. A check that cannot run fails, whether for a missing file, a
+crash, a time-out or a line that it cannot read. ``make checks`` runs all but
+the two that start sign-off runs.
+
+=======================  ============================================  ===========================
+check                    measure                                       passes when
+=======================  ============================================  ===========================
+``netlist-synth``,       clock-gated flip-flops and SLVT cells of the  gated share as in Clock
+``netlist-routed``       synthesized and of the routed netlist         gating, at most 25% SLVT
+``utilization``          starting utilization on the routed and the    62.5% to 63%, core 1.6:1,
+                         placed outline                                keep-out empty
+``scan-sim``             16 chains traced and shifted in the routed    every bit leaves its chain
+                         netlist                                       as it entered
+``reset-sim``,           four-state reset of the RTL and of the        no output bit and no
+``reset-sim-netlist``    routed netlist                                register unknown
+``ir-shifted``           static drop with the bump array shifted by    every item of the ir check
+                         half a pitch                                  passes
+``power-ratios``         standard-cell power at idle and at quarter    at most 15% and 40%
+                         load against full load
+=======================  ============================================  ===========================
+
+A flip-flop is a kit cell of the DFF or SDF families. It is behind a clock
+gate when its clock pin is reached from the output of an ICG cell through
+buffers and inverters only, and that gate's enable is neither a constant nor
+a tie cell. The SLVT share is taken over every standard-cell instance of the
+netlist, clock gates, clock-tree buffers, hold buffers and tie cells
+included. Macros and the physical-only cells (taps, fillers and decaps) are
+not counted. Those cells have no function and no place in the synthesized
+netlist, and the routed netlist is written without them.
+
+Utilization is measured as the outline was derived:
+
+    utilization = (cell area + macro area) / (core area - 900 um2)
+
+The core is the extent of the placement rows. The starting utilization takes
+the cell area of the netlist that entered layout and must lie at most half a
+point below 63%, since the outline is rounded up to whole rows and sites. The
+layout's own utilization counts the cells of the DEF without taps, fillers
+and decaps. It grows with the scan flops, the buffers, the clock tree and the
+hold repair, and it is reported with no limit.
+
+The reset testbench holds both resets for exactly their minimum lengths
+with idle inputs and then checks, for 256 ``core_clk`` cycles, that no
+output bit is unknown, that no valid output is high, and that ``dec_ready``
+rises on time. From 60 ns on, after both resets have ended, the simulator
+records how long each signal is unknown. In the RTL every signal of the
+block, and in the netlist every flip-flop output, must stay known. Only the
+snapshot data register, which has no reset, and the macros' read data before
+the first read are exempt. A register behind a clock gate whose enable
+carries the reset, but which takes no reset value itself, keeps its unknown
+start value. The valid bits mask such a register at the outputs, so only the
+recorded activity shows it.
+
+The shifted bump array is analysed with ``--only ir``. The pending list
+opens the ir check of such a run, so the check passes only when each of its
+items passes. Standard-cell power is the total power of a power run less its
+macro power, at the full-load, quarter-load and idle workloads.
+
 Size
 ----
 

@@ -30,7 +30,7 @@ verdict() {
 }
 
 function_checks() {
-  signoff run signoff/rename_retire.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+  make macro-lib && signoff run signoff/rename_retire.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
   verdict build/ci/function.log
 }
 

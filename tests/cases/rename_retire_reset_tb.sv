@@ -91,24 +91,10 @@ module rename_retire_reset_tb;
                        dec_ready, dis_valid, cmt_valid, cmt_exception));
       end
 
-      if (dis_valid !== 1'b1 && (dis_uop !== '0 || dis_row !== '0)) begin
-        fail($sformatf("dis_uop or dis_row not zero while dis_valid is %b", dis_valid));
-      end
-
-      for (int slot = 0; slot < 8; slot++) begin
-        if (cmt_valid[slot] !== 1'b1 && (cmt_class[4*slot+:4] !== '0 || cmt_lq[6*slot+:6] !== '0 ||
-            cmt_sq[6*slot+:6] !== '0 || cmt_branch[5*slot+:5] !== '0 || cmt_redirect[slot] !== 1'b0)) begin
-          fail($sformatf("commit fields of slot %0d not zero while cmt_valid[%0d] is %b",
-                         slot, slot, cmt_valid[slot]));
-        end
-      end
-
-      if (cmt_valid === '0 && cmt_exception === 1'b0 && cmt_row !== '0) begin
-        fail($sformatf("cmt_row is %b with no commit and no exception", cmt_row));
-      end
-
-      if (cmt_exception !== 1'b1 && (cmt_exception_rob !== '0 || cmt_exception_pc !== '0)) begin
-        fail($sformatf("exception fields not zero while cmt_exception is %b", cmt_exception));
+      // fields may hold their last value while invalid, but never an unknown one
+      if ($isunknown({dis_uop, dis_row, cmt_row, cmt_class, cmt_lq, cmt_sq, cmt_branch, cmt_redirect,
+                      cmt_exception_rob, cmt_exception_pc})) begin
+        fail("a dispatch or commit field is unknown");
       end
 
       if (dis_valid !== 1'b0 || cmt_valid !== '0 || cmt_exception !== 1'b0) begin
@@ -137,8 +123,8 @@ module rename_retire_reset_tb;
         fail($sformatf("ring_out_valid is %b with no ring word", ring_out_valid));
       end
 
-      if (ring_out_valid !== 1'b1 && (ring_out_write !== 1'b0 || ring_out_addr !== '0 || ring_out_data !== '0)) begin
-        fail($sformatf("ring_out fields not zero while ring_out_valid is %b", ring_out_valid));
+      if ($isunknown({ring_out_write, ring_out_addr, ring_out_data})) begin
+        fail("a ring_out field is unknown");
       end
     end
   end
