@@ -146,7 +146,9 @@ module rename_output (
   );
 
   always_ff @(posedge skid_busy_gated_clk) begin
-    if (skid_load) begin
+    if (!rst_n) begin
+      skid_busy <= '0;
+    end else if (skid_load) begin
       skid_busy <= in_busy;
     end else if (any_clear) begin
       skid_busy <= skid_busy_kept;
