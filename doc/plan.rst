@@ -265,13 +265,16 @@ Clock tree
 ----------
 
 The tree is built with a skew bound of 30 ps from BUFx12 buffers, with clock
-wires estimated on M5. The macros' clock pins are taken off the clock before
-the tree is built, because the tree builder would give them a tree of their
-own. After it, each macro gets a buffer beside its clock pins, fed from the
-tree net nearest to the target arrival of 50 ps ahead of the mean register
-arrival, which covers the macros' 50 ps hold on their inputs. The
-constraints are then read again with the tree built and timing is repaired,
-with the kit's delay cells allowed for hold repair only.
+wires estimated on M5. Each register-file clock pin has a clock gate of its
+own in the RTL, enabled by the macro's registered read or write enable, so a
+macro is clocked only in a cycle in which it is read or written. These gates
+are taken off the clock before the tree is built, because the tree builder
+would give the macros a tree of their own. After it, each gate is hung from
+the tree net, at the level of the tree that brings its macro clock nearest
+50 ps ahead of the mean register arrival, which covers the macros' 50 ps
+hold on their inputs. The constraints are then read again with the tree
+built and timing is repaired, with the kit's delay cells allowed for hold
+repair only.
 
 Power grid
 ----------
@@ -280,17 +283,20 @@ Power grid
 layer     strap (VDD and VSS alike)                       pitch per net
 ========  ==============================================  =================
 M1, M2    rails along the rows                            0.27 um rows
-M5        0.12 um, vertical                               5.4 um
-M6        0.16 um, horizontal, narrow on the busiest      10.8 um
-          signal layer
-M7        0.544 um, vertical                              10.8 um
+M5        0.216 um, vertical                              5.4 um
+M6        0.288 um, horizontal                            5.4 um
+M7        0.544 um, vertical                              5.4 um
 M8        2.0 um, horizontal mesh                         6 um
 M9        2.0 um, vertical mesh                           6 um
 ========  ==============================================  =================
 
+M5, M6 and M7 share one pitch, so a via stack stands at every crossing, and
+M5 and M6 are wide enough for several cuts a junction. With M6 at half the
+density, most of the drop below the mesh lay in the vias between M7 and M5.
+
 Over each register file and its 1 um halo a macro grid replaces the core
-straps below M8: M5 at 0.216 um on a 2.16 um pitch, and M6 and M7 at the
-core widths on a 4.32 um pitch. A macro draws about five times the current
+straps below M8: M5 at 0.216 um on a 2.16 um pitch, M6 at 0.16 um and M7 at
+0.544 um on a 4.32 um pitch. A macro draws about five times the current
 density of the logic and brings its supply out only on M4 bars, and with the
 core straps alone one M5 strap served each macro.
 
@@ -299,10 +305,19 @@ technology allows (2 um, which needs 1 um of spacing). At a 6 um pitch every
 bump pad lies over two or three straps of each net.
 
 The bumps stand on a 50 um checkerboard of VDD and VSS from 25 um off the
-lower-left die corner, with 16 um pads. The static drop is analysed with each
+lower-left die corner, with 16 um pads. Every pad that overlaps the core
+feeds it, including those across its edges. The static drop is analysed with each
 bump feeding its own net's M9 straps under the pad, and again with the array
 shifted by half a pitch. The requirement of 3% at 1.25 times full-load power
 is 2.4% at full-load power, because the static drop is linear in the current.
+
+The register files carry the specification's estimate of 1.8 mW a macro. The
+kit's view gives each clock pin a placeholder energy of 1.345 pJ an edge
+(about 6.5 mW a macro at 1.2 GHz), which the power check would add to the
+estimate. Sign-off therefore reads a run-time copy of the view without the
+internal power of the pins and with the timing unchanged
+(``scripts/macro_liberty.py``). Power and drop figures rest on that estimate
+and are estimates.
 
 Control ring node
 -----------------

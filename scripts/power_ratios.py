@@ -2,6 +2,7 @@
 """Standard-cell power at idle and quarter load as a share of full load, from three sign-off power runs."""
 
 import argparse
+import concurrent.futures
 import json
 import subprocess
 import sys
@@ -54,11 +55,17 @@ def main():
 
     results = {}
     problems = []
+    # the three runs go side by side, each in its own folder
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(RUNS)) as pool:
+        started = []
+        for name, workload in RUNS:
+            folder = Path(args.out) / f"power-{name}"
+            if not (args.reuse and (folder / "report.json").exists()):
+                started.append(pool.submit(run_power, args.config, folder, name, workload, args.timeout))
+        for future in started:
+            problems += future.result()
     for name, workload in RUNS:
-        folder = Path(args.out) / f"power-{name}"
-        if not (args.reuse and (folder / "report.json").exists()):
-            problems += run_power(args.config, folder, name, workload, args.timeout)
-        result, found = read_report(folder, name)
+        result, found = read_report(Path(args.out) / f"power-{name}", name)
         problems += found
         if result:
             results[name] = result
