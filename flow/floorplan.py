@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Outline of rename_retire from the synthesized netlist.
+"""Outline of rename_retire, frozen at RTL freeze, and its utilization.
 
-The core holds the cells and macros at 63% utilization outside the
-north-east keep-out, so core area = (cells + macros) / 0.63 + 900 um2,
-at a width to height ratio of 1.6.
+At the freeze the core held the cells and macros at 63% utilization outside
+the north-east keep-out, so core area = (cells + macros) / 0.63 + 900 um2,
+at a width to height ratio of 1.6. That gave a core of 194.40 x 121.50 um,
+which stands since; a later netlist only changes the utilization.
 """
 
 import argparse
@@ -21,6 +22,10 @@ ROW_HEIGHT = 0.27
 # the core edge stays on the macro grid (8 rows), so that macros flush with
 # the south edge keep their M4 pins on track
 MARGIN = 2.16
+
+# core outline at RTL freeze
+FROZEN_WIDTH = 194.40
+FROZEN_HEIGHT = 121.50
 
 
 def read_sizes(lef_files):
@@ -89,15 +94,17 @@ def main():
         sys.exit(f"floorplan: expected 16 macros, found {macros}")
 
     core_area = (cell_area + macro_area) / UTILIZATION + KEEPOUT * KEEPOUT
-    height = snap_up(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
-    width = snap_up(height * ASPECT, SITE_WIDTH)
+    fitted_height = snap_up(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
+    fitted_width = snap_up(fitted_height * ASPECT, SITE_WIDTH)
+    width = FROZEN_WIDTH
+    height = FROZEN_HEIGHT
     die_width = round(width + 2 * MARGIN, 3)
     die_height = round(height + 2 * MARGIN, 3)
     utilization = (cell_area + macro_area) / (width * height - KEEPOUT * KEEPOUT)
 
     print(f"cells            {cells:10d}   {cell_area:10.1f} um2")
     print(f"macros           {macros:10d}   {macro_area:10.1f} um2")
-    print(f"core target                  {core_area:10.1f} um2")
+    print(f"core target                  {core_area:10.1f} um2, {fitted_width:.3f} x {fitted_height:.3f} um at 63%")
     print(f"core             {width:.3f} x {height:.3f} um  ({width * height:.1f} um2, ratio {width / height:.3f})")
     print(f"die              {die_width:.3f} x {die_height:.3f} um")
     print(f"utilization      {100 * utilization:.2f} % of the core outside the keep-out")
