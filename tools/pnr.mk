@@ -110,19 +110,3 @@ flow-gate:
 	  --drc $(PNR_WORK)/reports/asap7/rename_retire/base/5_route_drc.rpt
 
 .PHONY: flow-gate
-
-# hand-off views of the routed block
-VIEW_DIR = $(abspath build/views)
-VIEW_ENV = VIEW_DB=$(PNR_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_RC=flow/rc.tcl \
-	VIEW_RULES=$(PNR_PLATFORM)/rcx_patterns.rules PLATFORM_DIR=$(PNR_PLATFORM)
-
-$(VIEW_DIR)/views.sdc: $(PNR_SDC)
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-views: $(VIEW_DIR)/views.sdc
-	VIEW_LIBS="$(PNR_SLOW_LIBS)" VIEW_CORNER=slow VIEW_SDC=$(VIEW_DIR)/views.sdc $(VIEW_ENV) $(PNR_EXE) -exit scripts/write_views.tcl
-	VIEW_LIBS="$(PNR_FAST_LIBS)" VIEW_CORNER=fast VIEW_SDC=$(VIEW_DIR)/views.sdc $(VIEW_ENV) $(PNR_EXE) -exit scripts/write_views.tcl
-	cp $(PNR_RESULTS)/6_final.gds $(PNR_RESULTS)/6_final.v $(PNR_RESULTS)/6_final.spef $(PNR_RESULTS)/6_final.sdc $(VIEW_DIR)/
-
-.PHONY: views
