@@ -5,14 +5,17 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/views.mk
 include tools/checks.mk
 
 SIGNOFF_CONFIG = signoff/rename_retire.toml
 SIGNOFF_OUT = build/signoff
 MACRO_LIB_COPY = build/macros/fakeregfile_64x64.lib
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 
 help:
-	@echo "targets: synth layout route gds views bench early check-floorplan checks own-checks equiv signoff ci"
+	@echo "targets: synth layout route gds views views-check bench early check-floorplan checks own-checks equiv signoff ci"
 
 # rtl checks and the bench on the sign-off command's own simulator
 bench: $(MACRO_LIB_COPY)
@@ -40,7 +43,11 @@ check-floorplan:
 
 # own checks that the sign-off command does not make
 QUICK_CHECKS = netlist-synth netlist-routed utilization scan-sim reset-sim reset-sim-netlist
-OWN_CHECKS = $(QUICK_CHECKS) ir-shifted power-ratios
+OWN_CHECKS = $(QUICK_CHECKS) views-read-back ir-shifted power-ratios
+
+# the eight read-back sessions of the views, four at a time
+views-read-back:
+	$(MAKE) -j4 views-check
 
 # A pending row opens the ir check of an --only run, so its items decide.
 ir-shifted: $(MACRO_LIB_COPY)
@@ -91,7 +98,7 @@ own-checks: $(MACRO_LIB_COPY)
 # Only SIGNOFF PASS counts, because OPEN and PARTIAL also exit with 0.
 signoff-run: $(MACRO_LIB_COPY)
 	mkdir -p $(CHECKS_DIR)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/rename_retire | tee $(CHECKS_DIR)/signoff.log; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rename_retire | tee $(CHECKS_DIR)/signoff.log; \
 	  grep -q '^SIGNOFF PASS' $(CHECKS_DIR)/signoff.log
 
 signoff: $(MACRO_LIB_COPY)
@@ -108,4 +115,4 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: macro-lib help bench function layout route gds early check-floorplan checks own-checks ir-shifted \
-	netlist-synth netlist-routed utilization signoff-run equiv-final signoff ci
+	netlist-synth netlist-routed utilization views-read-back signoff-run equiv-final signoff ci
