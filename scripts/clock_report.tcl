@@ -79,6 +79,49 @@ foreach clock {core_clk ring_clk} {
   }
 }
 
+# tree depth, as cells from the port to each register, and the cells by size
+proc depth {net} {
+  set cells 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    incr cells
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return $cells
+}
+
+foreach clock {core_clk ring_clk} {
+  set levels [dict create]
+  set depth_cache [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set key [$net getName]
+    if {![dict exists $depth_cache $key]} {
+      dict set depth_cache $key [depth $net]
+    }
+    dict incr levels [dict get $depth_cache $key]
+  }
+  puts "\n$clock cells from the port to a register: [lsort -integer -stride 2 -index 0 $levels]"
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    dict incr masters [[$inst getMaster] getName]
+  }
+}
+puts "clock tree cells by size: [lsort -stride 2 -index 0 $masters]"
+
 puts ""
 report_clock_skew -setup
 report_clock_skew -hold
