@@ -55,7 +55,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_l
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired with 15 ps in hand: input-port paths came out of routing
+# up to 10 ps below what the repair after global routing had left them.
+export HOLD_SLACK_MARGIN = 15
 
 # routing
 # Slew is repaired with a fifth in hand after global routing: the scan enable
@@ -67,6 +69,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 
 # finishing
 export GDS_ALLOW_EMPTY = fakeregfile.*
