@@ -1813,6 +1813,55 @@ module rename_retire_tb;
     $display("walk of %0d rows: %0d cycles; walk of 1 row: %0d cycles", ROWS, full_latency, short_latency);
     $display("FIGURE walk_rows_per_cycle %.3f", real'(ROWS - 1) / real'(full_latency - short_latency));
     drain();
+    redirect_sweep();
+    drain();
+  endtask
+
+  // Single-group rounds, each redirected at one slot while its other slots are still outstanding. The older slots
+  // complete after the redirect and the walk clears the younger ones, and the redirect bit must last through both
+  // until the row commits. Over eight passes of the reorder buffer every row is redirected at every slot.
+  task automatic redirect_sweep();
+    bit swept [ENTRIES];
+    int covered = 0;
+    group_kind = KIND_FULL;
+    dis_ready_percent = 100;
+    cpl_delay_min = 1;
+    cpl_delay_max = 1;
+    for (int round = 0; round < ROWS * SLOTS; round++) begin
+      int serial;
+      int slot;
+      int count_before;
+
+      cpl_percent = 100;
+      while (work.size() > 0 || cycle < drop_accept_until) begin
+        @(core_tick);
+      end
+
+      cpl_percent = 0;
+      serial = next_serial;
+      group_budget = 1;
+      decode_mode = DECODE_ALWAYS;
+      for (int waited = 0; waited < 40 && !transfer_of.exists(serial); waited++) begin
+        @(core_tick);
+      end
+      decode_mode = DECODE_OFF;
+      group_budget = -1;
+
+      slot = (hypotheses[0].port_view.row + round / ROWS) % SLOTS;
+      count_before = redirects_fired;
+      fire_redirect(REDIRECT_YOUNGEST, slot, 20);
+      if (redirects_fired > count_before) begin
+        swept[redirect_now_index] = 1;
+      end
+    end
+    cpl_percent = 100;
+
+    foreach (swept[i]) begin
+      covered += swept[i];
+    end
+    if (covered != ENTRIES) begin
+      fail("bench", $sformatf("redirect sweep reached %0d of %0d entries", covered, ENTRIES));
+    end
   endtask
 
   task automatic run_busy();
@@ -2087,7 +2136,7 @@ module rename_retire_tb;
       "random": begin cycle_limit = 12000; run_random(); end
       "redirect": begin cycle_limit = 12000; run_redirect(); end
       "exception": begin cycle_limit = 15000; run_exception(); end
-      "walk": begin cycle_limit = 4000; run_walk(); end
+      "walk": begin cycle_limit = 12000; run_walk(); end
       "busy": begin cycle_limit = 6000; run_busy(); end
       "counters": begin cycle_limit = 20000; run_counters(); end
       "reset": begin cycle_limit = 20000; run_reset(); end
