@@ -1,64 +1,451 @@
 Integration notes
 =================
 
-The partition is delivered as a hardened block with a routed GDS, its
-abstract, a timing view for each corner, the final netlist, parasitics and the
-constraints of both modes. This page lists what the core's integration must
-provide and what it can rely on. The ports and the rules at each interface
-are in the interface description.
+``rename_retire`` is delivered as one flat hardened block on ASAP7. The core
+places it as a macro, joins its power pins to the core's M9 bumps, drives its
+ports within the budgets below and balances its clock tree against the
+block's clock arrival.
 
-Neighbours
-----------
+The figures of the layout come from the release run at commit d6234f9, in
+which ``make signoff`` built synthesis, the layout and the views from a clean
+clone, passed the whole sign-off run and ran the project's own checks. Each
+measured figure below names the output of that run that it comes from.
 
-=====================  =====  =================================================
-neighbour              edge   what it must do
-=====================  =====  =================================================
-decode                 west   present groups on ``dec_valid``/``dec_ready``;
-                              after a redirect or exception report in cycle c,
-                              present only corrected-path groups from c + 2
-dispatch               east   take groups on ``dis_valid``/``dis_ready``; drop
-                              groups taken in c and c + 1; apply the
-                              completions of t - 1 and t to the busy bits
-execution cluster      south  present a redirect with the branch's own
-                              completion; present no completion of a squashed
-                              entry after the redirect cycle, and none after an
-                              exception report until new groups are dispatched
-load and store queues  south  take ``cmt_`` commits and the exception report
-control ring           north  pass 42-bit ring words; node address 5
-=====================  =====  =================================================
+Views
+-----
 
-Clocks and resets
------------------
+``make views`` writes the views from the routed database into
+``build/views/``, and ``make views-check`` reads them back. No view is kept
+under version control.
 
-``core_clk`` (833.3 ps) and ``ring_clk`` (10 ns) are asynchronous to each
-other. The 800 MHz fabric clock does not enter the block. Both resets are
-synchronous and active low, with minimum lengths of 64 ``core_clk`` cycles and
-4 ``ring_clk`` cycles. Either may be applied alone. The core reset is
-registered at its pin and acts one cycle after it is sampled.
+==================================  ======================================================
+file                                content
+==================================  ======================================================
+``rename_retire.gds``               layout, with empty ``fakeregfile_64x64`` cells
+``rename_retire.lef``               abstract, open below M6 over the keep-out
+``rename_retire.v``                 netlist without fill, tap and decap cells
+``rename_retire_slow.lib``          timing model at SS, 0.63 V, 100 C
+``rename_retire_fast.lib``          timing model at FF, 0.77 V, 0 C
+``rename_retire_slow.spef``         parasitics of the netlist, extracted for the slow view
+``rename_retire_fast.spef``         parasitics of the netlist, extracted for the fast view
+``rename_retire_func.sdc``          functional constraints, reference registers resolved
+``rename_retire_shift.sdc``         shift-mode constraints, reference registers resolved
+==================================  ======================================================
 
-In the shift mode both clocks run at 10 ns with ``scan_en`` at 1. There are
-16 chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``. The
-chains are stitched in the layout, and ``scan_in[i]`` and ``scan_out[i]`` are
-the ends of chain i.
+The kit has no layout for the register file, so the GDS holds the 16
+register files as instances of an empty cell, and the core's own copy of the
+macro layout must be merged in.
+ASAP7 has one set of extraction rules, so both parasitic files describe the
+same wires.
 
-Port budgets
-------------
+Each timing model is written in a session with its own corner alone, from the
+functional constraints without ``set_driving_cell``, so that no arc carries
+the delay of a driver. The models' delay arcs carry no derate, and the top
+must apply its own (5% early and late on cells, as the block does). Their
+check arcs and minimum periods already hold the block's internal clock, data
+and macro derates. The tool that writes the models leaves out the crossing
+bounds between ``core_clk`` and ``ring_clk``. These lie inside the block, and
+the read-back below finds every minimum period within 3 ps of the block's
+own.
 
-Every port is timed against the mean clock arrival at its registers, with the
-driver (BUFx2_ASAP7_75t_L) and load (5 fF) of the locked limits. The budgets
-outside the block are: decode 375 ps, dispatch 335 ps, completions and
-redirect 455 ps, commits 420 ps, ring 4 ns, resets and test ports half of
-their clock in the functional mode, and every port 40% of 10 ns in the shift
-mode.
+Outline and pins
+----------------
+
+The outline is frozen. The die is 198.72 x 125.82 um and the core
+194.40 x 121.50 um, centred in it. The pins below are written by
+``scripts/pin_table.py`` from the final DEF of the release run. Positions run
+along the edge from the lower-left die corner, x on the north and south edges
+and y on the east and west edges. Buses on the east and west edges are split
+between M4 and M6.
+
+=====  =====  =============================================================  ====  ==================  ==========
+edge   layer  ports                                                          pins  span (um)           shape
+=====  =====  =============================================================  ====  ==================  ==========
+north  M5     ``core_clk``, ``core_rst_n``                                   2     93.228 to 99.564    24 x 84 nm
+north  M5     every ``ring_`` port                                           86    121.356 to 130.956  24 x 84 nm
+north  M5     ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``             33    2.700 to 164.556    24 x 84 nm
+east   M4     ``dis_ready``, ``dis_row`` (4 of 6), ``dis_uop`` (344 of 600)  349   34.188 to 91.596    84 x 24 nm
+east   M6     ``dis_row`` (2 of 6), ``dis_uop`` (256 of 600), ``dis_valid``  259   34.192 to 91.536    69 x 32 nm
+south  M5     every ``cmt_`` port                                            221   59.820 to 138.828   24 x 84 nm
+south  M5     every ``exe_`` port                                            186   107.916 to 125.676  24 x 84 nm
+west   M4     ``dec_uop`` (294 of 512)                                       294   34.188 to 72.300    84 x 24 nm
+west   M6     ``dec_ready``, ``dec_uop`` (218 of 512), ``dec_valid``         220   34.192 to 72.208    69 x 32 nm
+=====  =====  =============================================================  ====  ==================  ==========
+
+Keep-out and layers
+-------------------
+
+The block holds no cell, macro, pin or wire below M6 in a square at the
+north-east corner, from (166.560, 93.660) um to the die corner in the final
+DEF. It is 30 um on a side inside the core and reaches the die edge. The
+core's droop detector and thermal sensor can be placed and wired there on M1
+to M5, and the abstract leaves those layers open over it. The block's M6 to M9
+power straps cross the keep-out.
+
+The block routes signals on M2 to M7 (clock nets on M4 to M7), and M8 and M9
+carry only its power meshes. The abstract blocks most of every layer over the
+rest of the block, so the core routes no wire across it.
+
+Power grid and bumps
+--------------------
+
+Both supplies come out as pins on the block's M9 straps, which the core's
+bumps feed directly. The straps below are read from the same DEF.
+
+===  =====  ========  =====  ==========  ==========  ================  ================
+net  layer  straps    count  width (um)  pitch (um)  centres (um)      extent (um)
+===  =====  ========  =====  ==========  ==========  ================  ================
+VDD  M9     vertical  32     2           6           5.500 to 191.500  2.151 to 123.669
+VSS  M9     vertical  32     2           6           8.500 to 194.500  2.151 to 123.669
+===  =====  ========  =====  ==========  ==========  ================  ================
+
+The grid below M9 is a mesh on M8 (2 um straps, 6 um pitch for each net)
+above straps on M7, M6, M5 and the M1 and M2 rails, with denser straps over
+the macros. It is derived in the design plan (Rename and retire partition:
+design plan, section Power grid).
+
+The static drop is analysed with the bump array that the core is expected to
+have over the block. Each bump is a 16 um pad on a 50 um checkerboard of VDD
+and VSS, and feeds the M9 straps of its own net under the pad. Every pad that
+overlaps the core feeds it, those across its edges included. The source
+points are written by ``scripts/bump_sources.py``.
+
+=======  ==============================================  =====================================
+array    a VDD bump at (from the lower-left die corner)  shift
+=======  ==============================================  =====================================
+nominal  (25, 25) um                                     none
+shifted  (50, 50) um                                     half a pitch (25 um) in x and in y
+=======  ==============================================  =====================================
+
+The core's budget of 3% drop at 1.25 times full-load power gives the block
+2.4% on each rail at its full-load power, because static drop is linear in the
+current. Both arrays are held to that limit. The nominal drops are those of
+the ir check in the release run's whole sign-off run, and the shifted ones
+those of its shifted-bump run (``make ir-shifted``). Both rest on the macro
+power estimate (e) at full load (``test=workload``).
+
+=========  =====================  =====================
+array      VDD drop               VSS drop
+=========  =====================  =====================
+nominal    1.89% (13.2 mV) (e)    1.81% (12.7 mV) (e)
+shifted    1.90% (13.3 mV) (e)    1.86% (13.0 mV) (e)
+=========  =====================  =====================
 
 Power
 -----
 
-The grid runs from M1 to M9. M8 and M9 carry power only, as meshes of 2 um
-straps on a 6 um pitch for each net, so a bump of a 50 um checkerboard of VDD
-and VSS (starting 25 um from the lower-left corner of the block, or shifted
-from there) finds straps of its own net under its pad wherever it stands. The 30 x 30 um keep-out at the north-east
-corner holds no cell, macro, pin or wire below M6, so the core's droop
-detector and thermal sensor can be placed there. Power figures that count the
-macros rest on the estimate of 1.8 mW for each macro accessed every cycle and
-are marked as estimates.
+The power figures come from the sign-off power check on the routed netlist
+with extracted parasitics, at the functional period, at the typical corner
+(TT, 0.7 V, 25 C) and over the testbench's three workloads from 100 ns on.
+The macros are counted as 1.8 mW for each register file, the specification's
+estimate for a macro accessed in every cycle. The kit's Liberty view of the
+macro carries a placeholder clock-pin energy, so a copy without the pins'
+internal power is used and the 1.8 mW stands alone. The macro figures also
+hold the macros' leakage in that view (2.06 mW in all) and the switching of
+their pins. The 1.8 mW is counted at every workload, so it overstates the
+macros at idle and quarter load. Standard-cell power is the total less the
+macros' share. Macro and total figures are estimates (e). The rows are
+written by ``scripts/power_table.py`` from the release run's three power runs
+(``make power-ratios``), and the full-load run gives the same total as the
+power check of the whole sign-off run.
+
+========  =================  ===================  ===========  ==========  ===========
+workload  testbench          standard cells (mW)  macros (mW)  total (mW)  window (ns)
+========  =================  ===================  ===========  ==========  ===========
+idle      ``test=idle``      4.38                 30.86 (e)    35.24 (e)   629.75
+quarter   ``test=quarter``   15.40                30.93 (e)    46.33 (e)   1319.47
+full      ``test=workload``  41.02                31.13 (e)    72.16 (e)   2040.04
+========  =================  ===================  ===========  ==========  ===========
+
+Clocks
+------
+
+``core_clk`` and ``ring_clk`` are asynchronous to each other. The block
+crosses between them only through its own synchronizers, so the core needs no
+relation between them. The 800 MHz fabric clock does not enter the block.
+
+==========  =================  ============  =================  ================
+clock       functional period  shift period  setup uncertainty  hold uncertainty
+==========  =================  ============  =================  ================
+core_clk    833.3 ps           10 ns         25 ps              8 ps
+ring_clk    10 ns              10 ns         25 ps              8 ps
+==========  =================  ============  =================  ================
+
+The clock arrival at the block's registers is counted from its clock pin,
+with the budgets' driver on that pin, in the routed timing with extracted
+parasitics. Each register's arrival is the mean of its early and late
+arrival. The budgets count from the mean over all registers, so the core's
+tree must reach the block's clock pin that much earlier than the registers of
+its neighbours. The reference register is the register nearest the mean, from
+which the block's own timing counts the budgets. The figures below are those
+of the read-back's block sessions with the budgets' driver
+(``make views-check``). The sign-off clock check of the same run counts the
+mean its own way and finds it up to 2.3 ps lower.
+
+==========  ======  ============  ==================  ============================
+clock       corner  mean (ps)     least to most (ps)  reference early, late (ps)
+==========  ======  ============  ==================  ============================
+core_clk    SS      331.2         312.2 to 351.9      304.6, 357.8
+core_clk    FF      193.7         176.7 to 209.8      180.1, 207.3
+ring_clk    SS      101.1         92.2 to 107.4       91.6, 111.7
+ring_clk    FF      56.9          53.7 to 60.1        51.9, 61.9
+==========  ======  ============  ==================  ============================
+
+The macros' clock pins are not counted as registers. Each macro clock gate
+hangs from the tree level that brings the macro clock nearest 50 ps ahead of
+the mean register arrival. The levels are coarse, so at the tree stage the
+macro clocks arrive 218 to 333 ps against a target of 264 ps, and hold repair
+covers the macro inputs that the lead does not.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each acts on its own domain
+only.
+
+==============  ==========  ========================  =============================
+reset           clock       shortest assertion        acts
+==============  ==========  ========================  =============================
+``core_rst_n``  core_clk    64 cycles (53 ns)         one cycle after it is sampled
+``ring_rst_n``  ring_clk    4 cycles (40 ns)          at the edge that samples it
+==============  ==========  ========================  =============================
+
+At power-up both resets must be applied with both clocks running. The ring
+registers must hold their reset values before ``core_rst_n`` is released,
+because the core domain takes ``rename_hold`` and ``count_enable`` from them
+through synchronizers. Asserting both together for their minimum lengths
+meets this. After that, either reset may be asserted alone in any cycle. The
+behaviour of each domain through a reset of the other is given in the
+interface description (Interface of the rename and retire partition, section
+Clocks and resets). The minimum lengths are derived in the design plan
+(Rename and retire partition: design plan, section Resets).
+
+Port budgets and loads
+----------------------
+
+Every port is timed from the mean clock arrival at the block's registers.
+The budget is the time that the core may take outside the block. Each input
+is driven by ``BUFx2_ASAP7_75t_L`` and each output carries 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 12 26 12
+
+   * - ports
+     - edge
+     - direction
+     - functional budget outside
+     - shift mode
+   * - ``dec_valid``, ``dec_uop``
+     - west
+     - in
+     - 375 ps
+     - 4 ns
+   * - ``dec_ready``
+     - west
+     - out
+     - 375 ps
+     - 4 ns
+   * - ``dis_valid``, ``dis_uop``, ``dis_row``
+     - east
+     - out
+     - 335 ps
+     - 4 ns
+   * - ``dis_ready``
+     - east
+     - in
+     - 335 ps
+     - 4 ns
+   * - ``exe_``
+     - south
+     - in
+     - 455 ps
+     - 4 ns
+   * - ``cmt_``
+     - south
+     - out
+     - 420 ps
+     - 4 ns
+   * - ``ring_in_``, ``ring_out_``
+     - north
+     - in, out
+     - 4 ns
+     - 4 ns
+   * - ``core_rst_n``, ``scan_en``, chains 0 to 14
+     - north
+     - in, out
+     - 416.65 ps (half of core_clk)
+     - 4 ns
+   * - ``ring_rst_n``, chain 15
+     - north
+     - in, out
+     - 5 ns (half of ring_clk)
+     - 4 ns
+
+The hold budget is zero at every port. ``dis_ready`` is the only input that
+meets logic before its register, because it selects between the output
+register and its skid buffer in the same cycle.
+
+The block's own timing counts the budgets from the reference register in the
+sign-off timer, which takes that register's late arrival on setup paths and
+its early arrival on hold paths, at inputs and at outputs alike. At SS the
+two differ by 53.2 ps for ``core_clk``. A top that counts output budgets from
+the early arrival for setup, as on-chip variation asks, sees up to that much
+less slack on the ``dec_ready``, ``dis_`` and ``cmt_`` outputs than the
+block's own report.
+
+Interfaces
+----------
+
+The cycle rules of each interface are given in the interface description
+(Interface of the rename and retire partition). The rules below concern the
+core's neighbours most, and the block relies on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 50 26
+
+   * - neighbour
+     - edge
+     - rule
+     - section
+   * - decode
+     - west
+     - A group offered in the cycle of a redirect or exception report, or in the next, is dropped, and only corrected-path groups are offered from the cycle after that.
+     - Decode group, Redirects
+   * - dispatch
+     - east
+     - A group is held on the port until it is taken. Groups taken in the cycle of a redirect or exception report, and in the next, are dropped by dispatch, which also applies the completions of the current and the previous cycle to the busy bits itself.
+     - Renamed group, Timing rules, Redirects
+   * - execution cluster
+     - south
+     - Each entry completes once. A redirect comes with the branch's own completion, the oldest first. No completion of a squashed entry comes after the redirect cycle, and none at all after an exception report until new groups are dispatched.
+     - Completions and redirect, Redirects, Exceptions
+   * - load and store queues
+     - south
+     - Commits come in order, one row a cycle, and the exception report starts the core's flush.
+     - Commits and exception report
+   * - control ring
+     - north
+     - Words are 42 bits with no flow control, and the node answers to address 5.
+     - Control ring
+
+Scan
+----
+
+The block has 16 chains, stitched in the layout. They shift with
+``scan_en`` at 1 and both clocks at 10 ns (100 MHz), and every port then has
+4 ns outside the block. ``scan_en`` must be held at 0 in functional operation.
+No chain mixes clocks, so the chains hold no lockup latch. Each scan flop
+passes its inverted output to the next one, so a chain delivers
+``scan_in`` at ``scan_out`` after as many shift cycles as it has flops,
+inverted where the table says so. Lengths and polarity are written by
+``scripts/scan_chains.py`` from the routed netlist of the release run, whose
+shift simulation through that netlist delivered every chain as listed.
+
+=====  ========  =====  ===============
+chain  clock     flops  at ``scan_out``
+=====  ========  =====  ===============
+0      core_clk  737    inverted
+1      core_clk  738    true
+2      core_clk  738    true
+3      core_clk  737    inverted
+4      core_clk  738    true
+5      core_clk  738    true
+6      core_clk  738    true
+7      core_clk  737    inverted
+8      core_clk  738    true
+9      core_clk  738    true
+10     core_clk  738    true
+11     core_clk  737    inverted
+12     core_clk  738    true
+13     core_clk  738    true
+14     core_clk  738    true
+15     ring_clk  126    true
+=====  ========  =====  ===============
+
+Timing model read-back
+----------------------
+
+Sign-off does not compare the timing models with the layout, so
+``make views-check`` does. One session reads the netlist with its parasitics
+and times the block with its own functional constraints at one corner.
+Another places the abstract and the timing model of that corner in a top of
+one instance, and times the same ports against the same budgets, with the
+same loads and derates, counted from the reference register's arrivals that
+the first session found. Each port group's worst setup and hold slack is
+compared, and each clock's minimum period in the model with the block's worst
+register path inside that clock, clock-gate enables included. The comparison
+is made twice, with the budgets' driver on every input and bare, without
+drivers, as the models were written. The check also fails on a driver without
+parasitics that has a load, on pins that differ between the abstract and the
+model, on an abstract whose size is not the die, and on any shape of the
+abstract below M6 over the keep-out.
+
+A model that is optimistic would hide a miss at the top, so its slack may lie
+at most 2 ps above the block's in either comparison. Below the block's it may
+lie by 7 ps bare and by 15 ps with the drivers, for these reasons:
+
+* The arcs are tables over the input slew and the load, so the budgets'
+  driver and the 5 fF load fall between table points. Most groups agree
+  within 1 ps.
+* A port that reaches many registers gets one hold arc for each edge, which
+  is a little pessimistic. ``dis_ready``, which selects between the output
+  register and its skid buffer, is the worst case and came out 6 ps low bare
+  on one layout.
+* The minimum periods are computed by the tool that writes the views and
+  came out up to 3 ps below the block's worst register path.
+* With the drivers, a port's wire inside the block is a lumped pin
+  capacitance in the model, where the block's own timing drives it as a
+  resistive net. The driver's waveform then differs, and a port with a long
+  wire before its first buffer reads pessimistic in the top. The bare
+  comparison shows no such difference, so it comes from the driver alone.
+  On one layout a decode input with 22.8 fF of wire before its first buffer
+  read 12.6 ps low.
+
+The rows below are written by ``scripts/read_views.py --rst`` from the
+read-back of the release run's views. The bare columns give the model's slack
+less the block's without drivers.
+
+==========  ======  =========  =========  =========  =========  =========  =========
+group       check   SS block   SS model   SS bare    FF block   FF model   FF bare
+==========  ======  =========  =========  =========  =========  =========  =========
+dec\_       setup   10.5       10.9       +0.3       185.3      173.7      +0.0
+dec\_       hold    32.3       32.1       -0.1       6.9        6.8        -0.0
+dis\_       setup   57.8       57.4       -0.1       195.5      195.5      +0.3
+dis\_       hold    44.2       43.7       -0.3       19.6       19.5       +0.1
+exe\_       setup   54.7       54.8       +0.1       198.5      198.6      +0.0
+exe\_       hold    39.9       40.2       -0.2       15.4       16.1       +0.0
+cmt\_       setup   87.4       86.4       -0.6       239.3      239.0      -0.1
+cmt\_       hold    123.7      123.7      -0.3       53.9       53.9       -0.1
+ring\_      setup   4405.7     4406.0     +0.1       4686.7     4686.7     -0.1
+ring\_      hold    45.6       45.5       +0.0       15.0       14.9       +0.0
+scan\_      setup   82.1       81.9       -0.1       246.5      246.0      -0.3
+scan\_      hold    49.8       51.0       -0.1       17.5       17.4       +0.0
+core_rst_n  setup   94.1       94.1       +0.0       252.9      252.9      +0.0
+core_rst_n  hold    111.6      111.5      -0.1       43.3       43.2       -0.1
+core_clk    period  9.7        9.3        -0.4       341.5      341.4      -0.2
+ring_clk    period  9361.5     9359.1     -2.4       9675.4     9673.8     -1.6
+==========  ======  =========  =========  =========  =========  =========  =========
+
+Slacks are in picoseconds.
+
+The netlist leaves the unused read-data bits of the register files
+unconnected (39 of 64 on each rename-record macro and 22 on each retire-record
+macro, 488 pins in all). These are the only drivers without parasitics.
+
+Estimates and limits
+--------------------
+
+The block passed sign-off in the release run. For integration the following
+still rest on estimates or on the project's own checks alone:
+
+* The macro power is the estimate of 1.8 mW a register file, so every macro
+  and total power figure and the static drop are estimates.
+* The register file has a typical timing view only, which is derated by 10%
+  at every corner.
+* Sign-off does not judge the timing models against the layout. Only the
+  read-back above does, within its tolerance.
+* The kit has no layout of the register file.
+* Hold inside the block can be a few picoseconds worse under flat timing at
+  the top than in the block's own timing.
