@@ -271,8 +271,9 @@ macro is clocked only in a cycle in which it is read or written. These gates
 are taken off the clock before the tree is built, because the tree builder
 would give the macros a tree of their own. After it, each gate is hung from
 the tree net, at the level of the tree that brings its macro clock nearest
-50 ps ahead of the mean register arrival, which covers the macros' 50 ps
-hold on their inputs. The constraints are then read again with the tree
+50 ps ahead of the mean register arrival, which would cover the macros'
+50 ps hold on their inputs. The levels are coarse, so some macro clocks come
+later than that, and hold repair covers their inputs. The constraints are then read again with the tree
 built and timing is repaired, with the kit's delay cells allowed for hold
 repair only.
 

@@ -63,3 +63,51 @@ Every run that decided something, in order. Timing is at the slow corner with
      - 0
      - 0 (router, DRC deck, LVS)
      - 12,587
+   * - 008 macro power model
+     - power check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 009 static drop, grid below the mesh
+     - GDS, ``--only ir``
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+   * - 010 partial-load power
+     - GDS, power runs
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+   * - 011 electrical
+     - GDS, ``--only slack,electrical``
+     - +25.7
+     - 0
+     - +7.1
+     - 0
+     - 0 (router)
+     - n/a
+   * - 012 own checks
+     - GDS, own checks
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+   * - 013 release 1.0, clean checkout
+     - GDS, sign-off
+     - +17.6
+     - 0
+     - +5.1
+     - 0
+     - 0 (router, DRC deck, LVS)
+     - 12,813

@@ -14,65 +14,55 @@ reorder-buffer entries.
 
 ![Routed block: rename-record macros along the north edge, retire-record macros at the south corners, keep-out at the north-east corner](doc/layout.png)
 
-The picture shows the routed layout of commit 2a7b818, without the M8 and M9
-meshes. The specification is in [doc/](doc/): the design plan (`doc/plan.rst`), the
-interface description (`doc/interface.rst`), the integration notes
-(`doc/integration.rst`) and the design review (`doc/design_review.rst`). Runs
-are recorded in [runs/](runs/). The tools that run each step, and everything
-specific to them, are in [tools/](tools/README.rst).
+The picture shows the final layout (commit d6234f9), with routing and the
+power grid left out. The specification is in [doc/](doc/): the design plan
+(`doc/plan.rst`), the interface description (`doc/interface.rst`), the
+integration notes (`doc/integration.rst`) and the design review
+(`doc/design_review.rst`). Runs are recorded in [runs/](runs/). The tools
+that run each step, and everything specific to them, are in
+[tools/](tools/README.rst).
 
-## Status
+## Status: release 1.0
 
-The block is **not signed off**. The last whole sign-off runs are recorded in
-`runs/007-whole-runs-w512.rst`: the run on the layout of commit 2a7b818 ended
-SIGNOFF OPEN (27 checks passed, only the static IR drop open), and the run on
-the layout of commit abca637 failed the electrical check on 60 scan-enable
-pins (slew) and 3 unbuffered input ports. The flow now repairs slew with a
-margin and restores port buffers before routing. On that layout (commit
-cb37dba) `--only slack,electrical` gave slack 36 of 36 and electrical 12 of
-13: the slew misses are gone, but `dis_ready` meets logic with no buffer,
-because the repair after global routing took its buffer off again. A whole
-run has not been made since. Open items, with their figures, are in `signoff/pending`:
+Release 1.0 is commit d6234f9. `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of that commit, with an empty build folder, gave **SIGNOFF
+PASS** (27 checks passed, the rest not applicable) and passed every own
+check; the run is recorded in `runs/013-release-1.0.rst` and its figures in
+`runs/signoff.csv`. `signoff run signoff/rename_retire.toml --release` on the same layout at
+commit 5d18f71, which adds the test for a surviving mutant, gave **SIGNOFF
+PASS** (29 checks passed, lock and record among them; mutants 28 of 30 and
+19 of 20). Later commits change documents only.
 
-* static IR drop 5.7% (VDD) and 5.7% (VSS) against 2.4%, and 5.8% and 8.4%
-  with the bump array shifted by half a pitch; 134 of the 174 mW are macro
-  power, because the power check adds the specification's 1.8 mW a macro to
-  the kit Liberty's clock-pin energy (see the limits note in
-  `runs/005-meshed-grid.rst`);
-* standard-cell power at quarter load 42.1% of full load, against 40%;
-* the `dis_ready` port buffer (electrical) and the record of a whole run on
-  the current layout.
-
-The block is one flat level, so there is no flat timing across levels to
-check. The outline is that of W = 512: core 194.40 x 121.50 um, die
-198.72 x 125.82 um.
+Nothing is open in `signoff/pending`. One project row there notes that the
+locked limits plan 170,000 cells, twice the requirements' estimate of about
+85,000, so the size check would pass a netlist far larger than the
+specification intends. Power and static-drop figures rest on the
+specification's macro power estimate and are estimates (`runs/008-macro-power-model.rst`).
 
 ## Targets and results
 
-Timing, coverage and mutants are from the whole sign-off run on the layout
-of commit 2a7b818, IR drop from the run on commit abca637 (both in
-`runs/007-whole-runs-w512.rst`), power ratios from `scripts/power_ratios.py`
-on the commit abca637 layout, and synthesis figures from the current commit. Power figures
-rest on the macro power estimate and are estimates.
+All figures are from the release run on commit d6234f9 (`runs/013-release-1.0.rst`).
+(e) marks an estimate.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| clock | 833.3 ps at SS, 0.63 V, 100 C | setup +36.8 ps (SS), hold +3.7 ps (FF) | met |
+| clock | 833.3 ps at SS, 0.63 V, 100 C | setup +17.6 ps (SS), hold +5.1 ps (FF); shift setup +290.8 ps | met |
 | rename throughput | 7.95 micro-ops a cycle | 8.0 | met |
 | retire throughput | 7.95 micro-ops a cycle | 8.0 | met |
 | walk | 1 row a cycle | 1.0 | met |
-| cells | about 85,000 (W nearest, range 192 to 512) | 79,463 at W = 512, planned size corrected | W = 512 |
-| utilization | 63% of the core outside the keep-out | 62.86% as synthesized | met |
-| outline | 1.6:1 | core 194.40 x 121.50 um, die 198.72 x 125.82 um | met |
-| clock-gated flops | 92% | 97.9% (scripts/netlist_stats.py) | met |
-| SLVT cells | 25% | 10.0% synthesized | met |
-| static IR drop | 2.4% at full load | 5.67% VDD, 5.74% VSS; shifted bumps 5.75% and 8.40% | open |
-| idle standard-cell power | 15% of full load | 11.2% (4.46 of 39.65 mW) | met |
-| quarter-load standard-cell power | 40% of full load | 42.1% (16.68 of 39.65 mW) | open |
-| DRC, LVS, routing | clean | clean | met |
-| electrical (slew, ports) | clean | 60 slew pins, 3 ports in that run; 1 port (`dis_ready`) on the current layout (`--only`) | open |
+| cells | about 85,000 (W nearest, range 192 to 512) | 78,460 at W = 512 | W = 512 |
+| outline | 1.6:1, 63% at RTL freeze, die at most 25,003 um2 | core 194.40 x 121.50 um, die 198.72 x 125.82 um (25,003 um2), 62.58% of the final netlist | met |
+| clock-gated flops | 92% | 97.88% synthesized and routed | met |
+| SLVT cells | 25% | 10.15% synthesized, 6.01% routed | met |
+| static IR drop | 2.4% at full load, each rail | 1.89% VDD, 1.81% VSS (e); shifted bumps 1.90% and 1.86% (e) | met |
+| full-load power | none | 72.2 mW, of which 31.1 mW macros (e) | n/a |
+| idle standard-cell power | 15% of full load | 10.7% (4.38 of 41.02 mW) (e) | met |
+| quarter-load standard-cell power | 40% of full load | 37.5% (15.40 of 41.02 mW) (e) | met |
+| DRC, LVS, routing, electrical | clean | clean | met |
 | coverage | 90% lines and branches | 100% and 99.5% | met |
-| mutants | 26 of 30, 14 of 20 | 93.3% of all, 95% of control | met |
+| mutants | 85% of 30, 70% of 20 | 90% and 95%; 93% (28 of 30) in the `--release` run with the added test | met |
+| scan | 16 chains, chain 15 on ring_clk | 16 chains of 737 to 738 flops and 126, shifted on the routed netlist | met |
+| reset | no register unknown after reset | RTL and routed netlist | met |
 
 ## Building
 
@@ -84,11 +74,13 @@ every result is rebuilt from the committed files.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: RTL checks, bench and mutants, synthesis, layout through detailed routing, early constraint checks, the floorplan check, the flow gate and equivalence |
+| `make ci` | the test command: RTL checks, bench and mutants, synthesis, layout through detailed routing, early constraint checks, the floorplan check, the flow gate, equivalence, reset from unknown and scan shift |
 | `make synth` | synthesis of the whole block into `build/synth/` |
 | `make pnr-route` | floorplan, placement, clock tree and routing into `build/pnr/` |
 | `make bench` | the testbench on the RTL through the sign-off command |
-| `make signoff` | a clean rebuild to GDS and the whole sign-off run |
+| `make checks` | the quick own checks (netlist shares, utilization, scan shift, reset from unknown) |
+| `make views` | hand-off views into `build/views/`; `make views-check` reads them back |
+| `make signoff` | synthesis, layout to GDS, views, the whole sign-off run and every own check; fails unless sign-off says SIGNOFF PASS and every own check passes; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 Only `SIGNOFF PASS` from `signoff run signoff/rename_retire.toml` signs the
 block off. What is open stands in `signoff/pending`.
