@@ -104,3 +104,14 @@ min = 1.0
 [[goal]]
 figure = "die_area_um2"
 max = 25003
+
+# power and area recovery after release 1.0 (12,813.1 um2 of cells, 72.16 mW at
+# full load with the macro estimate); the macros' share of power_mw is fixed by
+# the estimate, so this bound falls on the standard cells
+[[goal]]
+figure = "cell_area_um2"
+max = 12400
+
+[[goal]]
+figure = "power_mw"
+max = 70.5
