@@ -137,25 +137,70 @@ Power
 The power figures come from the sign-off power check on the routed netlist
 with extracted parasitics, at the functional period, at the typical corner
 (TT, 0.7 V, 25 C) and over the testbench's three workloads from 100 ns on.
-The macros are counted as 1.8 mW for each register file, the specification's
-estimate for a macro accessed in every cycle. The kit's Liberty view of the
-macro carries a placeholder clock-pin energy, so a copy without the pins'
-internal power is used and the 1.8 mW stands alone. The macro figures also
+The check counts 1.8 mW for each register file, the specification's estimate
+for a macro accessed in every cycle. The kit's Liberty view of the macro
+carries a placeholder clock-pin energy, so a copy without the pins' internal
+power is used and the 1.8 mW stands alone. The check's macro figures also
 hold the macros' leakage in that view (2.06 mW in all) and the switching of
-their pins. The 1.8 mW is counted at every workload, so it overstates the
-macros at idle and quarter load. Standard-cell power is the total less the
-macros' share. Macro and total figures are estimates (e). The rows are
-written by ``scripts/power_table.py`` from the release run's three power runs
-(``make power-ratios``), and the full-load run gives the same total as the
-power check of the whole sign-off run.
+their pins. Standard-cell power is the check's total less its macro figure.
 
-========  =================  ===================  ===========  ==========  ===========
-workload  testbench          standard cells (mW)  macros (mW)  total (mW)  window (ns)
-========  =================  ===================  ===========  ==========  ===========
-idle      ``test=idle``      4.38                 30.86 (e)    35.24 (e)   629.75
-quarter   ``test=quarter``   15.40                30.93 (e)    46.33 (e)   1319.47
-full      ``test=workload``  41.02                31.13 (e)    72.16 (e)   2040.04
-========  =================  ===================  ===========  ==========  ===========
+The check counts the 1.8 mW at every workload, so it overstates the macros at
+idle and quarter load. The specification gives a deselected register file
+0.1 mW, and the estimate by access rate sets each macro between the two
+figures in proportion to the share of the workload's window in which it is
+accessed:
+
+    macro power = 0.1 mW + access rate x 1.7 mW
+
+A macro is accessed in a cycle when its read enable (``ren_in``) or its write
+enable (``wen_in``) is high at the clock edge. The rates are read from the
+activity of the power run's own simulation. Both enables come straight from
+registers, and the time for which an enable is high therefore counts whole
+cycles. The table script checks each enable against the edges of the macro's
+gated clock (``rclk`` or ``wclk``) and fails where they differ by more than
+two cycles. The activity gives each enable on its own and cannot show whether
+a read and a write fall in the same cycle. The larger of the two shares is
+taken as the access rate, which counts such a cycle once. It is exact as long
+as every write cycle also reads. Outside a walk and an exception report the
+RTL ensures this, because the write enable is loaded in the cycle in which
+its row is allocated, and retire loads its read enable in every cycle in
+which a row is allocated or being allocated, ready or not. Counting every
+write in a cycle of its own would add at most 0.44 mW (quarter load).
+
+The specification's figures are the whole draw of a macro, so the estimate by
+access rate leaves out the leakage and pin switching of the Liberty view. The
+total by access rate is the standard-cell power plus that estimate. Every
+macro and total figure is an estimate (e). The rows are written by
+``scripts/power_table.py`` from the three power runs of the release run
+(``make power-ratios`` on the release layout of commit d6234f9), and the
+full-load run gives the same total as the power check of the whole sign-off
+run.
+
+========  =================  ==========  =============  =============  ===========  ===========  ===========
+workload  testbench          standard    macros,        total,         macros by    total by     window (ns)
+                             cells (mW)  sign-off (mW)  sign-off (mW)  access (mW)  access (mW)
+========  =================  ==========  =============  =============  ===========  ===========  ===========
+idle      ``test=idle``      4.38        30.86 (e)      35.24 (e)      1.60 (e)     5.98 (e)     629.75
+quarter   ``test=quarter``   15.40       30.93 (e)      46.33 (e)      28.36 (e)    43.76 (e)    1319.47
+full      ``test=workload``  41.02       31.13 (e)      72.16 (e)      28.52 (e)    69.54 (e)    2040.04
+========  =================  ==========  =============  =============  ===========  ===========  ===========
+
+At quarter load a row is allocated in almost every cycle. The macros are
+then read in 98.4% of the cycles and draw nearly their full-load power. The
+eight macros of a group have the same rates in each workload. The
+rename-record macros are also read by the walk, which does not run in these
+workloads, and both groups read alike.
+
+========  ==================  =====  =====  ===========
+workload  macros              read   write  access rate
+========  ==================  =====  =====  ===========
+idle      rename records (8)  0.0%   0.0%   0.0%
+idle      retire records (8)  0.0%   0.0%   0.0%
+quarter   rename records (8)  98.4%  24.5%  98.4%
+quarter   retire records (8)  98.4%  24.5%  98.4%
+full      rename records (8)  99.0%  98.7%  99.0%
+full      retire records (8)  99.0%  98.7%  99.0%
+========  ==================  =====  =====  ===========
 
 Clocks
 ------
