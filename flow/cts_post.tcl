@@ -94,6 +94,10 @@ puts [format "cts: %d macro clock pins clocked through gates of their own, arriv
   [llength $gates] [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] \
   [lsort -integer [lmap choice [dict values $best] {lindex $choice 2}]]]
 
+# scan chains along the leaf clocks
+source $::env(FLOW_DIR)/scan.tcl
+restitch_scan_chains 15 10.8
+
 # timing repair against the constraints as signed off
 # The platform bars the HB delay cells with the other xp cells. Hold repair
 # of the short scan links needs several buffers each without them.
