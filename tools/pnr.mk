@@ -46,7 +46,7 @@ $(PNR_WORK)/floorplan.mk: $(PNR_NETLIST) flow/floorplan.py
 PNR_HOOKS = 2_1_floorplan:flow/floorplan.tcl,flow/scan.tcl,flow/rc.tcl \
 	2_3_floorplan_tapcell:flow/tapcell.tcl 2_4_floorplan_pdn:flow/pdn.tcl \
 	3_1_place_gp_skip_io:flow/scan_stitch.tcl 3_2_place_iop:flow/pins.tcl \
-	4_1_cts:flow/cts_pre.tcl,flow/cts_post.tcl 5_1_grt:flow/global_route.tcl,flow/port_buffers.tcl,flow/post_global_route.tcl \
+	4_1_cts:flow/cts_pre.tcl,flow/cts_post.tcl,flow/scan.tcl 5_1_grt:flow/global_route.tcl,flow/port_buffers.tcl,flow/post_global_route.tcl \
 	5_2_route:flow/post_detail_route.tcl
 
 define PNR_HOOK_RULE
