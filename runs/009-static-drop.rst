@@ -19,35 +19,25 @@ Where the drop lies
 ``ir/VDD.voltage.csv`` holds the cell pins on M1 only. Binned by distance to
 the nearest source of the rail, the drop rises from 4.2 mV (mean) under the
 bumps to 16.8 mV at 70 to 80 um, and the cells right under the sources
-already lose 3.7 mV on average and up to 8.9 mV. To split the drop by layer,
-the solver was run again outside the project, in a scratch session with the
-power, resistances and sources of the sign-off run, and its drop map was
-written out layer by layer. Its total equalled the sign-off figure (2.72%).
-The split at the worst VDD point and at two other points:
+already lose 3.7 mV on average and up to 8.9 mV. The sign-off check gives
+the drop at the cell pins only, not the share of each layer.
 
-===================  =====  =====  =====  =====  =====  ==================
-point (um)           M9     M8     M7     M5     M1     share below M8 
-===================  =====  =====  =====  =====  =====  ==================
-195, 21 (worst)      9.9    10.2   n/a    15.5   19.0   46%
-189, 9               10.5   10.5   10.7   11.3   17.2   39%
-29, 15 (channel)     0.1    1.5    1.7    6.6    7.1    79%
-61, 109              5.8    5.8    5.9    11.2   11.9   51%
-===================  =====  =====  =====  =====  =====  ==================
-
-Figures are drop in mV on each layer's grid at that place. The spread in the
-M9 and M8 mesh from the bumps is about half of the drop at the south-east
-corner. The other half lies below M7, and most of that between M7 and M5:
-M6 straps 0.16 um wide at a 10.8 um pitch meet the M5 and M7 straps at few
-crossings, each with one or two cuts. The mesh is already the widest that
-M8 and M9 allow, so the fix went below it.
+An exploration outside the project, a solver session whose inputs are not in
+the repository, pointed to the drop below M7. Its figures were removed from
+this record because they cannot be remade from committed files. By that
+exploration the spread in the M8 and M9 mesh from the bumps made up only part
+of the drop at the south-east corner, and most of the rest lay between M7 and
+M5. There the M6 straps, 0.16 um wide at a 10.8 um pitch, met the M5 and M7
+straps at few crossings, each with one or two cuts. The mesh is already the
+widest that M8 and M9 allow, so the fix went below it.
 
 The shifted sources file also had a fault of its own. Its generator started
 the array at the first bump inside the core, so the shifted array lost its
 row and column along the south and west edges, whose pads overlap the core
 by about 6 um, and one VSS source stood west of the first VSS strap. The
 generator now takes every pad that overlaps the core and only straps that
-the grid has. With the corrected sources the old grid dropped 2.73% and
-2.56% (the same scratch solver), about as much as with the nominal array.
+the grid has. No sign-off run of the old grid with the corrected file is
+recorded.
 
 Fix
 ---
@@ -56,9 +46,7 @@ M5, M6 and M7 straps of the core grid now share one 5.4 um pitch, so that a
 via stack stands at every crossing, and M5 and M6 are wider (0.216 and
 0.288 um), which gives each junction several cuts. M7 stays at 0.544 um, its
 widest. Signal routing kept M7 for about a sixth of its wire, and the layout
-routed with no overflow and no router violation. In the scratch solver the
-new grid took the worst VDD point from 19.0 to 13.7 mV, of which 0.6 mV now
-lies between M7 and M5.
+routed with no overflow and no router violation.
 
 Result
 ------
@@ -81,6 +69,3 @@ macro copy, new grid         1.81 / 1.84 %   1.83 / 1.90 %
 ===========================  ==============  ==============
 
 All figures are estimates, because they rest on the macro power estimate.
-The layer split and the 13.7 mV come from the scratch solver, not from a
-project script, and were taken on the layout of the first row with the grid
-rebuilt in place; they cannot be remade from committed files.
