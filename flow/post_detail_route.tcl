@@ -1,8 +1,13 @@
 # last timing misses on the routed wires
 # Routing leaves the slack a few ps from what the repair after global
 # routing aimed at, on the longest input-port paths in both directions. The
-# misses are repaired on extracted parasitics and routed again.
+# misses are repaired on extracted parasitics and routed again. The
+# constraints are read once more on the extracted wires, so that the port
+# budgets count from the register nearest the mean arrival as routed.
 source $::env(LAYER_PARASITICS_FILE)
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC_FILE)
 repair_routed_timing -setup_margin 3 -hold_margin 3 \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]

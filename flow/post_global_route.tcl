@@ -1,8 +1,12 @@
-# last electrical repair and input buffers
-# Power recovery after the repair of global routing can size a buffer down
-# below its load, and the repairs can take a port buffer off again. Both are
-# mended here, routed incrementally, and the guides written anew.
+# repair on the global routes
+# The constraints are read again once the routes are estimated, so that the
+# port budgets count from the register that now lies nearest the mean clock
+# arrival, as in sign-off. The repair of the flow's own stage is skipped for
+# this one.
 global_route -start_incremental
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC_FILE)
 estimate_parasitics -global_routing
 
 # The timer of the flow gives no slew on a net that case analysis holds
@@ -10,6 +14,9 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
+repair_timing_helper
+
+# Power recovery and the repairs can take a port buffer off again.
 source $::env(FLOW_DIR)/port_buffers.tcl
 detailed_placement
 global_route -end_incremental

@@ -3,18 +3,24 @@ foreach library [split $::env(GATE_LIBS)] {
 }
 read_db $::env(GATE_DB)
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints find from the timing at hand, so they are read once
+# the wires are extracted, as in sign-off.
+source $::env(GATE_RC)
+set_extraction_rules_file $::env(GATE_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(GATE_RULES)
 set ::clock_tree_built 1
 puts "GATE sdc begin"
 read_sdc $::env(GATE_SDC)
 puts "GATE sdc end"
-source $::env(GATE_RC)
-set_extraction_rules_file $::env(GATE_RULES)
-extract_parasitics -for_timing -ext_model_file $::env(GATE_RULES)
 
 # timing at this corner
 puts "GATE setup_wns [sta::worst_slack -max]"
 puts "GATE setup_tns [sta::total_negative_slack -max]"
 puts "GATE hold_wns [sta::worst_slack -min]"
+puts "GATE reference [get_full_name [lindex [at_mean_arrival core_clk] end]]"
+report_checks -path_delay max -format full_clock_expanded -digits 2
+report_checks -path_delay min -format full_clock_expanded -digits 2
 
 puts "GATE check_setup begin"
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
