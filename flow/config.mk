@@ -55,9 +55,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_l
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-# Hold is repaired with 15 ps in hand: input-port paths came out of routing
-# up to 10 ps below what the repair after global routing had left them.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 6 ps: sign-off keeps 5 ps at the fast corner, and the
+# flow's timer reads hold about 1 ps better than sign-off. Each repair mends
+# only the ends under that margin, since the repairer otherwise pads every
+# end that meets hold narrowly.
+export HOLD_SLACK_MARGIN = 6
 
 # routing
 # Slew is repaired with a fifth in hand after global routing: the scan enable

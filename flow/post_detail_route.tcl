@@ -9,5 +9,5 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)
-repair_routed_timing -setup_margin 3 -hold_margin 3 \
+repair_routed_timing -setup_margin 3 -hold_margin 6 -hold_args {-hold_missed_only} \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
