@@ -51,7 +51,10 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # clock tree
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list BUFx12_ASAP7_75t_L
+# The tree builder aims at the libraries' 33 ps slew at the registers, which
+# held a leaf to about a dozen registers. Sign-off allows 60 ps at TT, and
+# 50 ps at SS lets a leaf or a clock gate drive about twice as many.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 50 -buf_list BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl

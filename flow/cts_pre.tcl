@@ -27,3 +27,28 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: [llength $::macro_clock_gates] macro clock gates taken off the clock"
+
+# Each register clock gate is sized for its own registers, so that it can
+# drive them without a buffer of the tree behind it.
+set gate_sizes {8 ICGx1_ASAP7_75t_L 16 ICGx2_ASAP7_75t_L 24 ICGx3_ASAP7_75t_L 32 ICGx4_ASAP7_75t_L 1000000 ICGx5_ASAP7_75t_L}
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
+  set sinks [llength [$output getITerms]]
+  foreach {most master} $gate_sizes {
+    if {$sinks - 1 <= $most} {
+      break
+    }
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr resized
+  }
+}
+puts "cts: $resized register clock gates sized for their loads"
