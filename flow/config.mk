@@ -46,6 +46,10 @@ export IO_PLACER_V = M5
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Timing-driven placement keeps the buffers of its own repairs, made against
+# ideal clocks: 808 um2 on the release 1.0 netlist, of which the repair
+# behind the tree took much out again. The netlist is left alone there.
+export GPL_KEEP_OVERFLOW = 0
 export PLACE_DENSITY = 0.80
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
