@@ -94,6 +94,72 @@ puts [format "cts: %d macro clock pins clocked through gates of their own, arriv
   [llength $gates] [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] \
   [lsort -integer [lmap choice [dict values $best] {lindex $choice 2}]]]
 
+# input registers
+# The port budgets count from the mean register arrival, and the registers
+# that take the decode and completion ports sit behind large clock gates
+# whose subtrees end after the mean, so every short input path needed hold
+# cells. Each gate of such registers is hung one or two tree levels higher
+# where that brings its registers nearer the mean.
+set input_target $mean_arrival
+set input_registers [dict create]
+foreach pin [get_fanout -from [get_ports {dec_uop* dec_valid exe_*}] -endpoints_only -flat] {
+  set instance [$pin instance]
+  set clock_pin [get_pins -quiet [get_full_name $instance]/CLK]
+  if {$clock_pin ne "" && ![string match ICG* [[[$block findInst [get_full_name $instance]] getMaster] getName]]} {
+    dict set input_registers [get_full_name $instance] $clock_pin
+  }
+}
+set input_gates [dict create]
+dict for {name clock_pin} $input_registers {
+  set net [[$block findInst $name] findITerm CLK]
+  set net [$net getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      dict lappend input_gates [[$driver getInst] getName] $clock_pin
+      break
+    }
+    if {![string match BUF* $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+dict for {gate_name pins} $input_gates {
+  set gate [$block findInst $gate_name]
+  set clock_iterm [$gate findITerm CLK]
+  set candidates [list [$clock_iterm getNet]]
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [[lindex $candidates end] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lappend candidates [[[$driver getInst] findITerm A] getNet]
+  }
+  set best_net ""
+  set best_arrival 0
+  foreach net $candidates {
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    estimate_parasitics -placement
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$best_net eq "" || abs($arrival - $input_target) < abs($best_arrival - $input_target)} {
+      set best_net $net
+      set best_arrival $arrival
+    }
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best_net
+  puts [format "cts: %s with %d input registers at %.1f ps (target %.1f), on %s" $gate_name [llength $pins] \
+    $best_arrival $input_target [$best_net getName]]
+}
+estimate_parasitics -placement
+
 # scan chains along the leaf clocks
 source $::env(FLOW_DIR)/scan.tcl
 restitch_scan_chains 15 10.8
