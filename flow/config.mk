@@ -56,17 +56,18 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # clock tree
 # The tree builder aims at the libraries' 33 ps slew at the registers, which
-# held a leaf to about a dozen registers. Sign-off allows 60 ps at TT, and
-# 50 ps at SS lets a leaf or a clock gate drive about twice as many.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 50 -buf_list BUFx12_ASAP7_75t_L
+# held a leaf to about a dozen registers behind a BUFx12. Sign-off allows
+# 60 ps at TT. With 65 ps at SS (about 35 ps at TT) a leaf or a clock gate
+# drives about twice as many, and the smaller buffers serve the leaves.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 65 -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-# Hold is repaired to 6 ps: sign-off keeps 5 ps at the fast corner, and the
-# flow's timer reads hold about 1 ps better than sign-off. Each repair mends
-# only the ends under that margin, since the repairer otherwise pads every
-# end that meets hold narrowly.
-export HOLD_SLACK_MARGIN = 6
+# Hold is repaired to 9 ps: sign-off keeps 5 ps at the fast corner, and the
+# flow gate read the worst hold path up to 3.4 ps better than sign-off
+# after routing. Each repair mends only the ends under that margin, since
+# the repairer otherwise pads every end that meets hold narrowly.
+export HOLD_SLACK_MARGIN = 9
 
 # routing
 # Slew is repaired with a fifth in hand after global routing: the scan enable

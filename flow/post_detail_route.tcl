@@ -9,5 +9,11 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)
-repair_routed_timing -setup_margin 3 -hold_margin 6 -hold_args {-hold_missed_only} \
+puts "route: port budgets count from [get_full_name [lindex [at_mean_arrival core_clk] end]]"
+
+# This repair prices most nets roughly between its rounds, and on trial
+# layouts it read the worst hold path 2 to 6 ps better than the full
+# extraction of the flow gate did. Hold is therefore aimed 3 ps above the
+# 9 ps of the earlier repairs.
+repair_routed_timing -setup_margin 3 -hold_margin 12 -hold_args {-hold_missed_only} \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
