@@ -71,6 +71,10 @@ PLACED_DEF ?= $(PNR_RESULTS)/3_place.def
 utilization: $(ROUTED_DEF) $(PLACED_DEF)
 	python3 scripts/utilization.py $^ --netlist $(PNR_RESULTS)/1_2_yosys.v $(addprefix --lef ,$(PNR_LEFS))
 
+# cells of the routed netlist by origin, and hold chains by the pin they end at
+census: $(ROUTED_NETLIST)
+	python3 scripts/repair_census.py $< $(addprefix --lef ,$(PNR_LEFS)) --details $(CHECKS_DIR)/hold_chains.tsv
+
 # Every check runs even after a failure, and the summary names each one.
 define run_checks
 mkdir -p $(CHECKS_DIR)/own; \
@@ -114,5 +118,5 @@ equiv-final: routed-netlist
 ci:
 	bash scripts/ci.sh
 
-.PHONY: macro-lib help bench function layout route gds early check-floorplan checks own-checks ir-shifted \
+.PHONY: census macro-lib help bench function layout route gds early check-floorplan checks own-checks ir-shifted \
 	netlist-synth netlist-routed utilization views-read-back signoff-run equiv-final signoff ci
