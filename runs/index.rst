@@ -111,3 +111,11 @@ Every run that decided something, in order. Timing is at the slow corner with
      - 0
      - 0 (router, DRC deck, LVS)
      - 12,813
+   * - 014 DRC window coverage, seeds 1 to 10
+     - GDS, ``--only drc``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (DRC deck on 200 of 260 windows)
+     - n/a
