@@ -107,6 +107,21 @@ def main():
     if missing:
         raise SystemExit(f"error: no LEF size for {', '.join(sorted(missing))}")
 
+    # The netlist joins the macros' buses by concatenation, most significant bit first.
+    text = open(args.netlist).read()
+    for macro in MACROS:
+        for body in re.finditer(rf"^\s*{macro}\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S | re.M):
+            name = body.group(1).strip()
+            for pin, nets in re.findall(r"\.(\w+)\s*\(\{(.*?)\}\)", body.group(2), re.S):
+                bits = [net.strip() for net in nets.split(",")]
+                for index, net in enumerate(reversed(bits)):
+                    if not net:
+                        raise SystemExit(f"error: {name} has an empty bit in {pin}")
+                    if f"{pin}[{index}]" in outputs[macro]:
+                        driver[net] = (name, f"{pin}[{index}]")
+                    else:
+                        loads[net].append((name, f"{pin}[{index}]"))
+
     print(f"{'class':<28} {'instances':>9} {'area (um2)':>11}")
     for label in ["logic from synthesis"] + [label for label, _ in CLASSES]:
         print(f"{label:<28} {count[label]:>9} {area[label]:>11.1f}")
