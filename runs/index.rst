@@ -119,3 +119,11 @@ Every run that decided something, in order. Timing is at the slow corner with
      - n/a
      - 0 (DRC deck on 200 of 260 windows)
      - n/a
+   * - 015 release 1.1, clean checkout
+     - GDS, sign-off
+     - +21.8
+     - 0
+     - +8.6
+     - 0
+     - 0 (router, DRC deck, LVS)
+     - 12,255
