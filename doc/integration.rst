@@ -6,10 +6,11 @@ places it as a macro, joins its power pins to the core's M9 bumps, drives its
 ports within the budgets below and balances its clock tree against the
 block's clock arrival.
 
-The figures of the layout come from the release run at commit d6234f9, in
-which ``make signoff`` built synthesis, the layout and the views from a clean
-clone, passed the whole sign-off run and ran the project's own checks. Each
-measured figure below names the output of that run that it comes from.
+The figures of the layout come from the release run at commit 24eced4
+(release 1.1), in which ``make signoff`` built synthesis, the layout and the
+views from a clean clone, passed the whole sign-off run and ran the project's
+own checks. Each measured figure below names the output of that run that it
+comes from.
 
 Views
 -----
@@ -45,8 +46,8 @@ must apply its own (5% early and late on cells, as the block does). Their
 check arcs and minimum periods already hold the block's internal clock, data
 and macro derates. The tool that writes the models leaves out the crossing
 bounds between ``core_clk`` and ``ring_clk``. These lie inside the block, and
-the read-back below finds every minimum period within 3 ps of the block's
-own.
+the read-back below finds every minimum period within 3.4 ps of the block's
+own, except the bare ``ring_clk`` periods.
 
 Outline and pins
 ----------------
@@ -127,8 +128,8 @@ power estimate (e) at full load (``test=workload``).
 =========  =====================  =====================
 array      VDD drop               VSS drop
 =========  =====================  =====================
-nominal    1.89% (13.2 mV) (e)    1.81% (12.7 mV) (e)
-shifted    1.90% (13.3 mV) (e)    1.86% (13.0 mV) (e)
+nominal    1.83% (12.8 mV) (e)    1.70% (11.9 mV) (e)
+shifted    1.83% (12.8 mV) (e)    1.75% (12.3 mV) (e)
 =========  =====================  =====================
 
 Power
@@ -172,7 +173,7 @@ access rate leaves out the leakage and pin switching of the Liberty view. The
 total by access rate is the standard-cell power plus that estimate. Every
 macro and total figure is an estimate (e). The rows are written by
 ``scripts/power_table.py`` from the three power runs of the release run
-(``make power-ratios`` on the release layout of commit d6234f9), and the
+(``make power-ratios`` on the release layout of commit 24eced4), and the
 full-load run gives the same total as the power check of the whole sign-off
 run.
 
@@ -180,9 +181,9 @@ run.
 workload  testbench          standard    macros,        total,         macros by    total by     window (ns)
                              cells (mW)  sign-off (mW)  sign-off (mW)  access (mW)  access (mW)
 ========  =================  ==========  =============  =============  ===========  ===========  ===========
-idle      ``test=idle``      4.38        30.86 (e)      35.24 (e)      1.60 (e)     5.98 (e)     629.75
-quarter   ``test=quarter``   15.40       30.93 (e)      46.33 (e)      28.36 (e)    43.76 (e)    1319.47
-full      ``test=workload``  41.02       31.13 (e)      72.16 (e)      28.52 (e)    69.54 (e)    2040.04
+idle      ``test=idle``      3.61        30.86 (e)      34.47 (e)      1.60 (e)     5.21 (e)     629.75
+quarter   ``test=quarter``   14.08       30.94 (e)      45.02 (e)      28.36 (e)    42.45 (e)    1319.47
+full      ``test=workload``  38.28       31.16 (e)      69.44 (e)      28.52 (e)    66.80 (e)    2040.04
 ========  =================  ==========  =============  =============  ===========  ===========  ===========
 
 At quarter load a row is allocated in almost every cycle. The macros are
@@ -225,21 +226,21 @@ its neighbours. The reference register is the register nearest the mean, from
 which the block's own timing counts the budgets. The figures below are those
 of the read-back's block sessions with the budgets' driver
 (``make views-check``). The sign-off clock check of the same run counts the
-mean its own way and finds it up to 2.3 ps lower.
+mean its own way and finds it up to 1.9 ps lower.
 
 ==========  ======  ============  ==================  ============================
 clock       corner  mean (ps)     least to most (ps)  reference early, late (ps)
 ==========  ======  ============  ==================  ============================
-core_clk    SS      331.2         312.2 to 351.9      304.6, 357.8
-core_clk    FF      193.7         176.7 to 209.8      180.1, 207.3
-ring_clk    SS      101.1         92.2 to 107.4       91.6, 111.7
-ring_clk    FF      56.9          53.7 to 60.1        51.9, 61.9
+core_clk    SS      277.4         257.4 to 308.9      252.7, 302.2
+core_clk    FF      153.8         141.7 to 174.9      143.3, 164.2
+ring_clk    SS      107.9         106.7 to 109.7      97.6, 118.2
+ring_clk    FF      60.5          59.6 to 61.3        54.9, 66.1
 ==========  ======  ============  ==================  ============================
 
 The macros' clock pins are not counted as registers. Each macro clock gate
 hangs from the tree level that brings the macro clock nearest 50 ps ahead of
 the mean register arrival. The levels are coarse, so at the tree stage the
-macro clocks arrive 218 to 333 ps against a target of 264 ps, and hold repair
+macro clocks arrive 211 to 300 ps against a target of 234 ps, and hold repair
 covers the macro inputs that the lead does not.
 
 Resets
@@ -334,7 +335,7 @@ register and its skid buffer in the same cycle.
 The block's own timing counts the budgets from the reference register in the
 sign-off timer, which takes that register's late arrival on setup paths and
 its early arrival on hold paths, at inputs and at outputs alike. At SS the
-two differ by 53.2 ps for ``core_clk``. A top that counts output budgets from
+two differ by 49.6 ps for ``core_clk``. A top that counts output budgets from
 the early arrival for setup, as on-chip variation asks, sees up to that much
 less slack on the ``dec_ready``, ``dis_`` and ``cmt_`` outputs than the
 block's own report.
@@ -455,25 +456,29 @@ less the block's without drivers.
 ==========  ======  =========  =========  =========  =========  =========  =========
 group       check   SS block   SS model   SS bare    FF block   FF model   FF bare
 ==========  ======  =========  =========  =========  =========  =========  =========
-dec\_       setup   10.5       10.9       +0.3       185.3      173.7      +0.0
-dec\_       hold    32.3       32.1       -0.1       6.9        6.8        -0.0
-dis\_       setup   57.8       57.4       -0.1       195.5      195.5      +0.3
-dis\_       hold    44.2       43.7       -0.3       19.6       19.5       +0.1
-exe\_       setup   54.7       54.8       +0.1       198.5      198.6      +0.0
-exe\_       hold    39.9       40.2       -0.2       15.4       16.1       +0.0
-cmt\_       setup   87.4       86.4       -0.6       239.3      239.0      -0.1
-cmt\_       hold    123.7      123.7      -0.3       53.9       53.9       -0.1
-ring\_      setup   4405.7     4406.0     +0.1       4686.7     4686.7     -0.1
-ring\_      hold    45.6       45.5       +0.0       15.0       14.9       +0.0
-scan\_      setup   82.1       81.9       -0.1       246.5      246.0      -0.3
-scan\_      hold    49.8       51.0       -0.1       17.5       17.4       +0.0
-core_rst_n  setup   94.1       94.1       +0.0       252.9      252.9      +0.0
-core_rst_n  hold    111.6      111.5      -0.1       43.3       43.2       -0.1
-core_clk    period  9.7        9.3        -0.4       341.5      341.4      -0.2
-ring_clk    period  9361.5     9359.1     -2.4       9675.4     9673.8     -1.6
+dec\_       setup   35.5       20.8       +0.1       193.7      190.3      -0.1
+dec\_       hold    36.6       35.6       +0.1       9.3        8.3        +0.0
+dis\_       setup   56.2       57.1       -0.0       188.0      186.7      -0.0
+dis\_       hold    54.8       53.7       +0.1       30.0       28.9       +0.1
+exe\_       setup   48.5       49.2       -0.0       202.3      203.2      -0.0
+exe\_       hold    40.4       39.3       +0.1       14.4       13.4       +0.1
+cmt\_       setup   126.7      124.8      -0.6       255.9      254.1      -0.5
+cmt\_       hold    118.5      119.5      -0.1       52.0       53.2       -0.1
+ring\_      setup   4526.4     4526.9     +0.0       4750.4     4751.0     +0.0
+ring\_      hold    42.6       41.9       -0.0       13.7       12.7       +0.0
+scan\_      setup   71.0       69.7       -0.0       211.9      210.7      +0.1
+scan\_      hold    39.0       37.8       +0.1       18.0       16.8       +0.0
+core_rst_n  setup   153.7      154.5      -0.0       277.9      279.0      -0.1
+core_rst_n  hold    88.0       86.9       +0.0       35.7       34.6       +0.1
+core_clk    period  16.0       15.9       -0.1       355.0      351.6      -3.4
+ring_clk    period  9345.2     9342.2     -15.0      9666.8     9664.2     -7.5
 ==========  ======  =========  =========  =========  =========  =========  =========
 
 Slacks are in picoseconds.
+
+The read-back failed on the bare ``ring_clk`` period at both corners, where
+the model lies 15.0 ps (SS) and 7.5 ps (FF) below the block on the
+pessimistic side, and the cause was not found.
 
 The netlist leaves the unused read-data bits of the register files
 unconnected (39 of 64 on each rename-record macro and 22 on each retire-record
@@ -490,7 +495,9 @@ still rest on estimates or on the project's own checks alone:
 * The register file has a typical timing view only, which is derated by 10%
   at every corner.
 * Sign-off does not judge the timing models against the layout. Only the
-  read-back above does, within its tolerance.
+  read-back above does, within its tolerance, and in this run it failed on
+  the ring_clk minimum period without drivers, where the model is the
+  pessimistic side.
 * The kit has no layout of the register file.
 * Hold inside the block can be a few picoseconds worse under flat timing at
   the top than in the block's own timing.
