@@ -41,7 +41,7 @@ stands in `signoff/pending` as a project row, and `make signoff` ends with
 an error for it. Release 1.1 is therefore signed off by the sign-off command
 but not complete by the project's own checks; release 1.0 (commit d6234f9,
 `runs/013-release-1.0.rst`), with every own check passed, remains the release
-for which all of them hold. Later commits change documents only.
+for which all of them hold. Later commits change documents and the census script only.
 
 The other project row in `signoff/pending` notes that the locked limits plan
 170,000 cells, twice the requirements' estimate of about 85,000, so the size
