@@ -478,7 +478,11 @@ Slacks are in picoseconds.
 
 The read-back failed on the bare ``ring_clk`` period at both corners, where
 the model lies 15.0 ps (SS) and 7.5 ps (FF) below the block on the
-pessimistic side, and the cause was not found.
+pessimistic side. The ``ring_clk`` pin drives the ring's clock gates
+directly, so the ring latency is 35 ps shorter without a driver than behind
+the budgets' BUFx2, and the model follows the driven block. With the core's
+clock driver on ``ring_clk``, the model's minimum period lies within 3 ps of
+the block's.
 
 The netlist leaves the unused read-data bits of the register files
 unconnected (39 of 64 on each rename-record macro and 22 on each retire-record

@@ -354,9 +354,15 @@ The read-back miss::
 
 The model is the pessimistic side, on a clock with 9.3 ns of slack, and the
 same rows with the budgets' driver lie within 3 ps. In release 1.0 they read
--2.4 and -1.6 ps. The ring_clk gates now sit as ICGx5 cells right behind the
-ring_clk pin, which may make the model's clock arcs depend more on the input
-slew, but the cause was not found in this round, and the check stays failed.
+-2.4 and -1.6 ps. The read-back's block sessions show where they part: at SS
+the ring_clk registers arrive at 72.9 ps on average without a driver and at
+107.9 ps behind the budgets' BUFx2, and the block's internal ring_clk slack is
+9357.18 ps and 9345.17 ps. The ring_clk pin now drives the ring's clock gates,
+sized up to ICGx5, directly, so its edge and the derated latency behind it
+depend on the driver far more than before, and the model, at 9342.17 ps,
+follows the driven block. A buffer at the ring_clk pin or smaller ring gates
+would take the dependence out. Neither was tried in this round, and the
+check stays failed.
 Release 1.1 therefore meets both goals and passes sign-off, but not every
 own check.
 

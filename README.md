@@ -36,7 +36,10 @@ on the same layout gave **SIGNOFF PASS** (29 passed, record among them).
 One own check failed in that run: the read-back of the hand-off views reads
 the timing model's ring_clk minimum period 15.0 ps (SS) and 7.5 ps (FF) below
 the block's own, in the condition without drivers, outside the band of -7 to
-+2 ps. The model is the pessimistic side and the cause was not found. It
++2 ps. The model is the pessimistic side. The ring_clk pin now drives the
+ring's sized-up clock gates directly, so the ring latency without a driver is
+35 ps shorter than behind the budgets' driver, and the model follows the
+driven block; no fix was tried in this round. It
 stands in `signoff/pending` as a project row, and `make signoff` ends with
 an error for it. Release 1.1 is therefore signed off by the sign-off command
 but not complete by the project's own checks; release 1.0 (commit d6234f9,
