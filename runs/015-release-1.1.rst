@@ -18,8 +18,9 @@ Trial layouts
 
 Each change was judged on a whole layout from the same synthesized netlist,
 with the flow gate (the flow's timer on extracted wires) and, for the last
-ones, the sign-off timing and power checks (``--only``). Runs at 4 and at 8
-threads gave the same layout. The trials were:
+ones, the sign-off timing and power checks (``--only``). E10 on 4 threads
+and the same settings on 8 (v1) gave the same cell census, and v3 and the
+release run the same routed netlist. The trials were:
 
 ====  ==============================================================  ===========  ==========  ==============
 run   change over the previous one                                    cells (um2)  hold cells  flow gate (ps)
