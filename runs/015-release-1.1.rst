@@ -367,6 +367,10 @@ check stays failed.
 Release 1.1 therefore meets both goals and passes sign-off, but not every
 own check.
 
+The test command (``.ci/run``, which calls ``make ci``) ran from a fresh
+clone of commit c8ba472, which changes documents only against 24eced4, with
+an empty HOME: 10 passed, 0 failed, in 23.8 minutes.
+
 Not checked
 -----------
 
