@@ -1,3 +1,32 @@
+# clock roots
+# A clock port that meets several cells hands the slew from outside the
+# block straight to the clock gates and buffers behind it, so the block's
+# own register timing would depend on the driver in the top. Each clock
+# port drives a single buffer at its pin, which takes that slew.
+set block [ord::get_db_block]
+set root_master BUFx12_ASAP7_75t_L
+foreach clock_name {core_clk ring_clk} {
+  set port [$block findBTerm $clock_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "cts: no clock port $clock_name"
+  }
+  set loads [[$port getNet] getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    puts "cts: $clock_name drives one root buffer, [[[lindex $loads 0] getInst] getName]"
+    continue
+  }
+  # The buffer and its net get a number after the names given.
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $root_master -net $clock_name \
+    -buffer_name clkbuf_root_$clock_name -net_name clknet_root_$clock_name]]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: $clock_name met [llength $loads] cells, root buffer [$buffer getName] inserted at its pin"
+}
+detailed_placement
+estimate_parasitics -placement
+
 # macro clocks
 # Each macro clock pin has a clock gate of its own beside the macro. The
 # gate hangs from the tree net, at the level of the tree that brings its
