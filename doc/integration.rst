@@ -6,7 +6,7 @@ places it as a macro, joins its power pins to the core's M9 bumps, drives its
 ports within the budgets below and balances its clock tree against the
 block's clock arrival.
 
-The figures of the layout come from the release run at commit 24eced4
+The figures of the layout come from the release run at commit 5e96325
 (release 1.1), in which ``make signoff`` built synthesis, the layout and the
 views from a clean clone, passed the whole sign-off run and ran the project's
 own checks. Each measured figure below names the output of that run that it
@@ -46,8 +46,8 @@ must apply its own (5% early and late on cells, as the block does). Their
 check arcs and minimum periods already hold the block's internal clock, data
 and macro derates. The tool that writes the models leaves out the crossing
 bounds between ``core_clk`` and ``ring_clk``. These lie inside the block, and
-the read-back below finds every minimum period within 3.4 ps of the block's
-own, except the bare ``ring_clk`` periods.
+the read-back below finds every minimum period within 1.6 ps of the block's
+own.
 
 Outline and pins
 ----------------
@@ -128,8 +128,8 @@ power estimate (e) at full load (``test=workload``).
 =========  =====================  =====================
 array      VDD drop               VSS drop
 =========  =====================  =====================
-nominal    1.83% (12.8 mV) (e)    1.70% (11.9 mV) (e)
-shifted    1.83% (12.8 mV) (e)    1.75% (12.3 mV) (e)
+nominal    1.81% (12.7 mV) (e)    1.72% (12.0 mV) (e)
+shifted    1.81% (12.6 mV) (e)    1.77% (12.4 mV) (e)
 =========  =====================  =====================
 
 Power
@@ -173,7 +173,7 @@ access rate leaves out the leakage and pin switching of the Liberty view. The
 total by access rate is the standard-cell power plus that estimate. Every
 macro and total figure is an estimate (e). The rows are written by
 ``scripts/power_table.py`` from the three power runs of the release run
-(``make power-ratios`` on the release layout of commit 24eced4), and the
+(``make power-ratios`` on the release layout of commit 5e96325), and the
 full-load run gives the same total as the power check of the whole sign-off
 run.
 
@@ -181,9 +181,9 @@ run.
 workload  testbench          standard    macros,        total,         macros by    total by     window (ns)
                              cells (mW)  sign-off (mW)  sign-off (mW)  access (mW)  access (mW)
 ========  =================  ==========  =============  =============  ===========  ===========  ===========
-idle      ``test=idle``      3.61        30.86 (e)      34.47 (e)      1.60 (e)     5.21 (e)     629.75
-quarter   ``test=quarter``   14.08       30.94 (e)      45.02 (e)      28.36 (e)    42.45 (e)    1319.47
-full      ``test=workload``  38.28       31.16 (e)      69.44 (e)      28.52 (e)    66.80 (e)    2040.04
+idle      ``test=idle``      3.73        30.86 (e)      34.60 (e)      1.60 (e)     5.33 (e)     629.75
+quarter   ``test=quarter``   14.22       30.94 (e)      45.16 (e)      28.36 (e)    42.58 (e)    1319.47
+full      ``test=workload``  38.48       31.17 (e)      69.65 (e)      28.52 (e)    67.00 (e)    2040.04
 ========  =================  ==========  =============  =============  ===========  ===========  ===========
 
 At quarter load a row is allocated in almost every cycle. The macros are
@@ -226,15 +226,15 @@ its neighbours. The reference register is the register nearest the mean, from
 which the block's own timing counts the budgets. The figures below are those
 of the read-back's block sessions with the budgets' driver
 (``make views-check``). The sign-off clock check of the same run counts the
-mean its own way and finds it up to 1.9 ps lower.
+mean its own way and finds it up to 3.2 ps lower.
 
 ==========  ======  ============  ==================  ============================
 clock       corner  mean (ps)     least to most (ps)  reference early, late (ps)
 ==========  ======  ============  ==================  ============================
-core_clk    SS      277.4         257.4 to 308.9      252.7, 302.2
-core_clk    FF      153.8         141.7 to 174.9      143.3, 164.2
-ring_clk    SS      107.9         106.7 to 109.7      97.6, 118.2
-ring_clk    FF      60.5          59.6 to 61.3        54.9, 66.1
+core_clk    SS      278.1         258.2 to 310.6      253.6, 302.7
+core_clk    FF      154.2         141.7 to 176.0      142.0, 166.5
+ring_clk    SS      111.3         109.3 to 112.9      102.6, 120.0
+ring_clk    FF      64.6          63.2 to 65.9        60.0, 69.2
 ==========  ======  ============  ==================  ============================
 
 The macros' clock pins are not counted as registers. Each macro clock gate
@@ -335,7 +335,7 @@ register and its skid buffer in the same cycle.
 The block's own timing counts the budgets from the reference register in the
 sign-off timer, which takes that register's late arrival on setup paths and
 its early arrival on hold paths, at inputs and at outputs alike. At SS the
-two differ by 49.6 ps for ``core_clk``. A top that counts output budgets from
+two differ by 49.1 ps for ``core_clk``. A top that counts output budgets from
 the early arrival for setup, as on-chip variation asks, sees up to that much
 less slack on the ``dec_ready``, ``dis_`` and ``cmt_`` outputs than the
 block's own report.
@@ -456,33 +456,32 @@ less the block's without drivers.
 ==========  ======  =========  =========  =========  =========  =========  =========
 group       check   SS block   SS model   SS bare    FF block   FF model   FF bare
 ==========  ======  =========  =========  =========  =========  =========  =========
-dec\_       setup   35.5       20.8       +0.1       193.7      190.3      -0.1
-dec\_       hold    36.6       35.6       +0.1       9.3        8.3        +0.0
-dis\_       setup   56.2       57.1       -0.0       188.0      186.7      -0.0
-dis\_       hold    54.8       53.7       +0.1       30.0       28.9       +0.1
-exe\_       setup   48.5       49.2       -0.0       202.3      203.2      -0.0
-exe\_       hold    40.4       39.3       +0.1       14.4       13.4       +0.1
-cmt\_       setup   126.7      124.8      -0.6       255.9      254.1      -0.5
-cmt\_       hold    118.5      119.5      -0.1       52.0       53.2       -0.1
-ring\_      setup   4526.4     4526.9     +0.0       4750.4     4751.0     +0.0
-ring\_      hold    42.6       41.9       -0.0       13.7       12.7       +0.0
-scan\_      setup   71.0       69.7       -0.0       211.9      210.7      +0.1
-scan\_      hold    39.0       37.8       +0.1       18.0       16.8       +0.0
-core_rst_n  setup   153.7      154.5      -0.0       277.9      279.0      -0.1
-core_rst_n  hold    88.0       86.9       +0.0       35.7       34.6       +0.1
-core_clk    period  16.0       15.9       -0.1       355.0      351.6      -3.4
-ring_clk    period  9345.2     9342.2     -15.0      9666.8     9664.2     -7.5
+dec\_       setup   40.1       34.3       +0.1       207.5      201.6      -0.0
+dec\_       hold    34.6       33.9       +0.0       7.8        7.3        +0.0
+dis\_       setup   50.9       51.8       -0.0       211.4      210.1      +0.0
+dis\_       hold    51.9       50.6       -0.1       26.4       25.4       +0.1
+exe\_       setup   57.4       58.3       -0.1       201.4      202.5      -0.0
+exe\_       hold    34.2       33.1       +0.0       9.8        8.8        +0.1
+cmt\_       setup   126.7      125.0      -0.4       253.8      252.1      -0.4
+cmt\_       hold    118.6      119.6      -0.1       53.7       55.0       -0.1
+ring\_      setup   4536.7     4536.8     +0.0       4754.9     4755.0     +0.1
+ring\_      hold    39.1       39.4       -0.0       11.7       12.0       +0.0
+scan\_      setup   72.5       71.7       -0.3       215.3      213.8      -0.2
+scan\_      hold    34.5       33.4       +0.1       15.9       14.7       +0.0
+core_rst_n  setup   150.2      151.1      -0.0       274.1      275.2      -0.1
+core_rst_n  hold    91.5       90.5       +0.1       35.6       34.5       +0.1
+core_clk    period  30.9       30.2       -0.7       357.9      356.4      -1.6
+ring_clk    period  9363.5     9362.8     -0.8       9674.4     9674.1     -0.3
 ==========  ======  =========  =========  =========  =========  =========  =========
 
 Slacks are in picoseconds.
 
-The read-back failed on the bare ``ring_clk`` period at both corners, where
-the model lies 15.0 ps (SS) and 7.5 ps (FF) below the block on the
-pessimistic side. The ``ring_clk`` pin drives the ring's clock gates
-directly, so the ring latency is 35 ps shorter without a driver than behind
-the budgets' BUFx2, and the model follows the driven block. With the core's
-clock driver on ``ring_clk``, the model's minimum period lies within 3 ps of
-the block's.
+Each clock pin drives a single root buffer, so the block's own register
+timing does not depend on the driver in the top. Before that was so, the
+``ring_clk`` pin drove the ring's clock gates directly, and the bare
+``ring_clk`` period of the model lay 15.0 ps (SS) below the block (run
+record Release 1.1: area and power taken back from repair and the clock
+tree, section Result).
 
 The netlist leaves the unused read-data bits of the register files
 unconnected (39 of 64 on each rename-record macro and 22 on each retire-record

@@ -364,8 +364,10 @@ depend on the driver far more than before, and the model, at 9342.17 ps,
 follows the driven block. A buffer at the ring_clk pin or smaller ring gates
 would take the dependence out. Neither was tried in this round, and the
 check stays failed.
-Release 1.1 therefore meets both goals and passes sign-off, but not every
-own check.
+This first release run therefore met both goals and passed sign-off, but not
+every own check. The second release run gave each clock pin a root buffer and
+passed every own check (run record Release 1.1, second release run: a root
+buffer on each clock pin).
 
 The test command (``.ci/run``, which calls ``make ci``) ran from a fresh
 clone of commit c8ba472, which changes documents only against 24eced4, with

@@ -119,7 +119,7 @@ Every run that decided something, in order. Timing is at the slow corner with
      - n/a
      - 0 (DRC deck on 200 of 260 windows)
      - n/a
-   * - 015 release 1.1, clean checkout
+   * - 015 release 1.1, first release run (24eced4)
      - GDS, sign-off
      - +21.8
      - 0
@@ -127,3 +127,11 @@ Every run that decided something, in order. Timing is at the slow corner with
      - 0
      - 0 (router, DRC deck, LVS)
      - 12,255
+   * - 016 release 1.1, root buffer on each clock pin, clean checkout
+     - GDS, sign-off
+     - +40.6
+     - 0
+     - +8.4
+     - 0
+     - 0 (router, DRC deck, LVS)
+     - 12,263

@@ -2,16 +2,16 @@ name,figure,value
 rename_retire,bench_rename_uops_per_cycle,8
 rename_retire,bench_retire_uops_per_cycle,8
 rename_retire,bench_walk_rows_per_cycle,1
-rename_retire,cell_area_um2,12255
+rename_retire,cell_area_um2,12262.9
 rename_retire,core_area_um2,23619.6
 rename_retire,die_area_um2,25003
 rename_retire,excepted_endpoints,272
 rename_retire,exceptions,10
-rename_retire,hold_slack_ns,0.008572
+rename_retire,hold_slack_ns,0.008407
 rename_retire,max_delays_ns,0.8333
 rename_retire,period_ns,0.8333
-rename_retire,power_mw,69.4421
-rename_retire,setup_slack_ns,0.021796
+rename_retire,power_mw,69.6543
+rename_retire,setup_slack_ns,0.040638
 rename_retire,synth_cells,78460
 rename_retire,timed_endpoints,49254
-rename_retire,wire_length_um,908533
+rename_retire,wire_length_um,907172
