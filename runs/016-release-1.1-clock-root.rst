@@ -157,6 +157,10 @@ with the record check passing (18 of 18). The mutant survivors are those of
 the first run: 9 and 14 of all mutants, 101 of the control mutants
 (28 of 30 and 19 of 20 killed).
 
+The test command (``.ci/run``, which calls ``make ci``) ran from a fresh
+clone of commit 5e96325 with an empty HOME and no other environment than the
+path: 10 passed, 0 failed, in 25.5 minutes.
+
 Not checked
 -----------
 
