@@ -241,6 +241,86 @@ is returned to the free-list bank of its slot. An entry that completed with
 an exception does not commit. Each bank is a first-in first-out queue: pops take the
 head and pushes, from retire and from the walk, go to the tail.
 
+Retire hold (from release 1.2)
+------------------------------
+
+CONTROL bit 2, ``retire_hold``, stops retirement without stopping anything
+else. It is written and read back through the ring like bits 0 and 1, and
+reaches the core domain through its own two-stage synchronizer within three
+``core_clk`` cycles of the CONTROL register changing. Below, cycle h is the
+first ``core_clk`` cycle in which the core domain sees the bit set, and
+cycle u the first in which it sees it clear again. A setting that lasts at
+least two ``core_clk`` cycles is always seen; at the specified 100 MHz ring
+clock every setting lasts at least one ``ring_clk`` cycle (twelve
+``core_clk`` cycles).
+
+A row starts to retire when retire takes it as ready (the first of its three
+retire stages in the design plan) and reads it for commit.
+
+1. Rows already started. A row that started to retire before cycle h
+   finishes as without a hold: it commits, or commits its older entries and
+   reports its exception, in cycle h + 1 or h + 2. At most two rows do so,
+   in order. Their old tags return to their banks and the head passes them
+   as usual. The one exception is a row behind a row that reports an
+   exception in cycle h + 1: it is dropped from retire, as without a hold,
+   and read again from the head after the recovery and the hold.
+2. While the hold is seen. From cycle h + 3 until cycle u + 3, ``cmt_valid``
+   is zero and ``cmt_exception`` is low, no old tag returns to a free-list
+   bank, and the head does not move. The ``cmt_`` fields keep the values of
+   the last cycle with a commit or a report, as in any cycle without one.
+3. Clearing. Retirement resumes at the head row, in order, with no row lost
+   or repeated. If the head row is ready in cycle u + 1, it commits (or
+   reports its exception) in cycle u + 4, and the rows behind it follow one a
+   cycle as the Retire rule gives; otherwise it commits as soon as the Retire
+   rule allows after u + 1. If a walk or an exception recovery still runs in
+   cycle u, retire resumes when it ends, at the same latency as after a walk
+   without a hold.
+4. What goes on. Completions are taken and recorded; redirects are taken and
+   walk as in Redirects; renaming goes on until the reorder buffer is full,
+   then the group in R1 waits for a free row (counter 7 counts each such
+   cycle). ``rename_hold`` and ``retire_hold`` are independent.
+5. Redirects and walks. A redirect during a hold squashes, walks and
+   restores as in Redirects, rules 1 to 5, and a second redirect extends or is
+   ignored as there. Rule 6 commits nothing, since no row retires. A redirect
+   that names an entry of the head row walks every allocated row back to the
+   head row (a full walk); R and the older entries of the head row stay, and
+   retire at the head once the hold clears.
+6. Exceptions. An entry that completes with an exception during a hold is
+   recorded. If its row is the head row (or becomes it), the row does not
+   start to retire, so no exception is reported and no recovery starts while
+   the hold is seen; the report, with the commit of the row's older live
+   entries, leaves in cycle u + 4 at the earliest, and recovery follows as in
+   Exceptions, with x the report's cycle. A redirect older than the excepting
+   entry squashes it as without a hold. An exception reported by a row that
+   started before h (rule 1) recovers as usual; its walk runs during the hold.
+7. Counters. Counter 1 (retired_uops) counts the bits of ``cmt_valid`` and
+   counter 4 (exceptions) the cycles with ``cmt_exception`` set, so during a
+   hold they count only the rows of rule 1 and then stay unchanged until the
+   first commit or report after u. The other counters count as without a
+   hold. Snapshots work during a hold.
+8. Ring reset. A ring reset returns retire_hold to 0 with the rest of
+   CONTROL. The core domain sees the bit clear within three ``core_clk``
+   cycles of the ring registers changing, and retirement resumes as in rule
+   3, with u that cycle. A ring word presented while ``ring_rst_n`` is sampled
+   low is ignored, so a write of CONTROL then sets nothing; a write in the
+   first ``ring_clk`` cycle in which ``ring_rst_n`` is high is taken.
+9. Core reset. A core reset alone leaves retire_hold as it is, like the rest
+   of the configuration, and empties the reorder buffer, so a hold in
+   progress has nothing left to hold. The core domain's synchronizer is
+   cleared by the reset. If the bit is still set, the core domain sees it
+   again from the cycle after the third ``core_clk`` edge at which
+   ``core_rst_n`` is sampled high. No row can be ready to retire by then (the
+   first group is taken in that cycle at the earliest), so the rows renamed
+   after the reset stay unretired until the bit is cleared. While the
+   core domain is in reset, no port accepts a transfer: ``dec_ready`` is low
+   and ``exe_`` inputs and ``dis_ready`` are ignored, as Clocks and resets
+   gives. The ring port goes on taking words, so CONTROL can be written
+   during a core reset.
+10. Both resets. Together they return the bit to 0 and empty the reorder
+    buffer; no hold is seen after them.
+
+Collisions with the hold are in the table below (Where requests meet).
+
 Control ring
 ------------
 
@@ -277,6 +357,8 @@ address  name        access  fields
 =======  ==========  ======  ===============================================================
 0        CONTROL     RW      [0] rename_hold, reset 0: no group leaves R1 while set;
                              [1] count_enable, reset 1: the event counters count while set;
+                             [2] retire_hold, reset 0, from release 1.2: no row starts to
+                             retire while the core domain sees it set (see Retire hold);
                              other bits read zero
 1        SNAP_CTRL   RW      write: [2:0] counter number; starts a snapshot if none is pending,
                              else the write is ignored. read: [2:0] counter number of the last
@@ -294,7 +376,8 @@ between the write and the setting of ``done``; which cycle is not specified.
 Reset values: SNAP_CTRL zero and SNAP_DATA zero after a ring reset.
 
 The configuration reaches the core domain through synchronizers, within three
-``core_clk`` cycles. The handshake and the synchronizers work at any ratio of the two clock
+``core_clk`` cycles. Each of the three CONTROL bits has a two-stage
+synchronizer of its own (retire_hold from release 1.2). The handshake and the synchronizers work at any ratio of the two clock
 frequencies.
 
 Event counters, 32 bits each, wrapping, cleared by the core reset, counting on
@@ -360,9 +443,11 @@ Busy bits
 Retire
   Rows commit in order, one a cycle at most, with ``cmt_valid`` high for their
   live entries. A row commits no sooner than five cycles after the completion
-  that finished it was presented. While no walk runs and the rows finish in
-  order, one row commits in every cycle. A row with no live entry passes
-  through retire in one cycle without a commit.
+  that finished it was presented. While no walk runs, no retire hold is seen
+  and the rows finish in order, one row commits in every cycle. A row with no
+  live entry passes through retire in one cycle without a commit. From
+  release 1.2 a retire hold stops retirement at a row boundary (see Retire
+  hold).
 
 Redirects
 ---------
@@ -437,4 +522,14 @@ redirect and exception at the head in one cycle         the older of the two ent
                                                         exception is squashed, an older one recovers
 retire push and walk push to one bank                   never in one cycle: retire stops while a walk
                                                         runs
+retire hold and a row already in the retire stages      the row finishes (Retire hold, rule 1)
+(from release 1.2)
+retire hold and an exception at the head                the report waits until the hold clears
+(from release 1.2)
+retire hold and a redirect or walk                      the walk runs; nothing commits during it
+(from release 1.2)
+retire hold and a ring reset                            the hold ends as if cleared by a write
+(from release 1.2)
+retire hold and a core reset                            the bit stays; the emptied buffer stays held
+(from release 1.2)
 ======================================================  ====================================================
