@@ -162,3 +162,156 @@ Second round
        The minimum core reset of 64 cycles outlasts a pending ring capture.
      - bench run ``test=reset``, with a core reset in each cycle of a
        snapshot
+
+Retire hold of release 1.2
+--------------------------
+
+The retire hold of release 1.2 (CONTROL bit 2) was reviewed before its RTL
+change, from its text in the interface against the existing retire pipeline
+and the design plan (sections Retire, Exceptions, Recovery walk and Resets).
+The cases were worked cycle by cycle on the intended implementation, in which
+the bit is a CONTROL bit of the ring node, crosses into ``core_clk`` through a
+two-stage synchronizer reset by the registered core reset, and is ORed into
+the hold term of retire stage A. Each row gives the failing case, its
+severity, the change to the interface or the plan that removes it, and the
+bench run that is to cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR17
+     - high
+     - Every CONTROL write now loads bit 2, and the text does not say so.
+       Before release 1.2 only reads of bits 31:2 were specified, and the
+       testbench fills those bits of its CONTROL writes at random. Half of
+       its writes would now set the hold and stop retirement, and the
+       read-back of CONTROL would no longer match.
+     - The interface says that every CONTROL write loads all three bits, so
+       a write that changes bit 0 or 1 carries the current bit 2, that a
+       rewrite of bit 2 with its own value changes nothing, and that bits
+       31:3 are ignored on write. The testbench's CONTROL writes take bit 2
+       from its model of the register.
+     - bench run ``test=hold``, with writes that change bits 0 and 1 while
+       the hold is set and while it is clear, each read back, and every
+       existing run
+   * - DR18
+     - medium
+     - Retire hold, rule 1, says that the row dropped behind a row that
+       reports an exception in cycle h + 1 is read again after the recovery
+       and the hold. Every entry of that row is younger than the excepting
+       entry, so the recovery squashes it and it never commits.
+     - Rule 1 and its row in Where requests meet say that the dropped row is
+       squashed by the recovery.
+     - bench run ``test=hold_exception``, with the hold first seen while the
+       excepting row is in its last retire stage
+   * - DR19
+     - medium
+     - Retire hold, rule 3, decides the first commit after the hold by
+       whether the head row is ready in cycle u + 1, which is not seen at the
+       ports. Its other branch, as soon as the Retire rule allows, gives five
+       cycles after the last completion, but the pipeline takes six because
+       the ready bit trails the flags by a cycle. A last completion in cycle
+       u - 1 therefore gives a commit in u + 5, not u + 4. A redirect
+       presented in cycle u also stops the head row in u + 1, and the rule
+       does not count it as a walk that runs in cycle u.
+     - Rule 3 is stated by the cycle of the head row's last completion. If
+       it was presented by cycle u - 2, the row commits in u + 4, and if
+       later, as without a hold. A walk that has not ended by cycle u + 1,
+       including one for a redirect presented in cycle u, delays the
+       resumption as after any walk.
+     - bench run ``test=hold``, with the head row's last completion in each
+       cycle from u - 3 to u + 1, and ``test=hold_walk`` with a redirect in
+       cycle u
+   * - DR20
+     - medium
+     - Retire hold, rule 5, promises the rename latency of Redirects, rule 5,
+       during a hold. A redirect from the youngest allocated row of a full
+       reorder buffer walks one row and frees none. The first group on the
+       corrected path then waits in R1 for a row until the hold clears, and
+       counter 7 counts on after the walk.
+     - Redirects, rule 5, lists a free row after the walk among its
+       conditions. Retire hold, rule 5, says that a walk that frees no row
+       leaves renaming stalled until the hold clears.
+     - bench run ``test=hold_full``, with a redirect from the youngest row
+       once renaming has stalled
+   * - DR21
+     - medium
+     - Retire hold, rule 4, says that renaming goes on until the reorder
+       buffer is full and that counter 7 then counts. No tag returns to a
+       bank during a hold, and a bank holds 40 tags against 64 rows. With a
+       register written in one slot of every group, that slot's bank runs
+       out after 40 rows, the group in R1 waits for a tag and counter 6
+       counts instead. Neither counter counts while rename_hold, a walk or
+       dispatch also stops the group.
+     - Rule 4 says that renaming goes on until the buffer is full or a bank
+       that the group in R1 draws from is empty, and that counters 6 and 7
+       count as their definitions give, so neither counts while rename_hold
+       is also seen.
+     - bench run ``test=hold_full``, once with groups that write in every
+       slot and once with groups that fill the buffer, each also with
+       rename_hold set
+   * - DR22
+     - medium
+     - Retire hold, rule 10, says that no hold is seen after both resets.
+       Started together at their minimum lengths, the ring reset (40 ns)
+       ends before the core reset (53.3 ns), and a CONTROL write in the
+       first ring cycle after it is taken. The hold is then set again and is
+       seen once the core reset ends. Rule 9 speaks only of a bit that is
+       still set, and not of one written during the core reset.
+     - Rule 10 says that a write after the ring reset sets the hold again.
+       Rule 9 covers a bit that is set when the core reset ends, whether it
+       stayed set or was written during the reset.
+     - bench run ``test=hold_reset``, both resets at their minimum lengths
+       with a write that sets the hold in the first ring cycle after the
+       ring reset
+   * - DR23
+     - low
+     - Retire hold, rule 5, says that nothing commits during a walk in a
+       hold, and its row in Where requests meet repeats it. A redirect
+       presented in cycle h or h + 1 starts a walk while the rows of rule 1
+       still commit in cycles h + 1 and h + 2.
+     - Rule 5 and the table row except the rows of rule 1.
+     - bench run ``test=hold_walk``, with the redirect in cycle h
+   * - DR24
+     - low
+     - Retire hold, rule 9, says that the first group after a core reset is
+       taken in the cycle in which the hold is first seen. ``dec_ready``
+       rises one cycle earlier, so the group is taken in the third cycle
+       with ``core_rst_n`` high and takes its row in the fourth, in which
+       the hold is first seen. The conclusion holds with one cycle to spare,
+       because a row with no valid slot is ready in the cycle after it is
+       allocated.
+     - Rule 9 gives the accept and the row allocation in their own cycles.
+       The synchronizer has exactly two stages and is reset by the
+       registered core reset, since one more cycle of delay would let a row
+       with no valid slot retire under the hold.
+     - bench run ``test=hold_reset``, core reset alone with groups of no
+       valid slot presented from the first cycle after it
+   * - DR25
+     - low
+     - Retire hold, rule 7, says that counters 1 and 4 count only the rows
+       of rule 1 during a hold. Counters count one cycle after the event, so
+       the row that commits in cycle h is counted in h + 1, within the hold.
+       With count_enable cleared by the same write, the rows of rule 1 are
+       not counted at all.
+     - Rule 7 says that the two counters count the port's commits and
+       reports one cycle after them while count_enable is seen set, that
+       neither counts from cycle h + 4 until the cycle after the first commit
+       or report after u, and which snapshot returns the exact total.
+     - bench runs ``test=hold`` and ``test=hold_reset``, with counters 1 and
+       4 read by snapshot while the hold is set and after it
+   * - DR26
+     - low
+     - The design plan still has two configuration bits crossing into
+       ``core_clk`` (section Clocks) and no hold term in the readiness of
+       retire stage A (section Retire).
+     - The plan names three configuration bits and adds retire_hold to the
+       terms that stop stage A, with the RTL change. The interface needs no
+       change.
+     - no bench run, the plan is corrected with the RTL change

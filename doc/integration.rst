@@ -258,7 +258,8 @@ reset           clock       shortest assertion        acts
 
 At power-up both resets must be applied with both clocks running. The ring
 registers must hold their reset values before ``core_rst_n`` is released,
-because the core domain takes ``rename_hold`` and ``count_enable`` from them
+because the core domain takes ``rename_hold``, ``count_enable`` and (from
+release 1.2) ``retire_hold`` from them
 through synchronizers. Asserting both together for their minimum lengths
 meets this. After that, either reset may be asserted alone in any cycle. The
 behaviour of each domain through a reset of the other is given in the

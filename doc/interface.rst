@@ -75,17 +75,17 @@ Every port is captured by or driven from a register next to its pin, except
 in the same cycle. Budgets are in percent or picoseconds of the 833.3 ps
 ``core_clk`` period, counted from the mean clock arrival at the registers.
 
-==============================  =====  ==========  ===========================
-interface                       edge   direction   budget outside the block
-==============================  =====  ==========  ===========================
-decode group (``dec_``)         west   in, ready   375 ps
-renamed group (``dis_``)        east   out, ready  335 ps
-completions, redirect (``exe_``) south in          455 ps
-commits (``cmt_``)              south  out         420 ps
-control ring (``ring_``)        north  in and out  4 ns of 10 ns
-scan (``scan_``)                north  in and out  4 ns of 10 ns in shift mode
-clocks and resets               north  in          half the clock period
-==============================  =====  ==========  ===========================
+================================  =====  ==========  ===========================
+interface                         edge   direction   budget outside the block
+================================  =====  ==========  ===========================
+decode group (``dec_``)           west   in, ready   375 ps
+renamed group (``dis_``)          east   out, ready  335 ps
+completions, redirect (``exe_``)  south  in          455 ps
+commits (``cmt_``)                south  out         420 ps
+control ring (``ring_``)          north  in and out  4 ns of 10 ns
+scan (``scan_``)                  north  in and out  4 ns of 10 ns in shift mode
+clocks and resets                 north  in          half the clock period
+================================  =====  ==========  ===========================
 
 Decode group
 ------------
@@ -245,9 +245,12 @@ Retire hold (from release 1.2)
 ------------------------------
 
 CONTROL bit 2, ``retire_hold``, stops retirement without stopping anything
-else. It is written and read back through the ring like bits 0 and 1, and
-reaches the core domain through its own two-stage synchronizer within three
-``core_clk`` cycles of the CONTROL register changing. Below, cycle h is the
+else. It is written and read back through the ring like bits 0 and 1. Every
+CONTROL write loads all three bits, so a write that changes bit 0 or 1 must
+carry the current value of bit 2, and a writer of release 1.1 must write bit
+2 as 0. A write that leaves bit 2 at its value has no effect on retirement.
+The bit reaches the core domain through its own two-stage synchronizer within
+three ``core_clk`` cycles of the CONTROL register changing. Below, cycle h is the
 first ``core_clk`` cycle in which the core domain sees the bit set, and
 cycle u the first in which it sees it clear again. A setting that lasts at
 least two ``core_clk`` cycles is always seen; at the specified 100 MHz ring
@@ -262,26 +265,36 @@ retire stages in the design plan) and reads it for commit.
    reports its exception, in cycle h + 1 or h + 2. At most two rows do so,
    in order. Their old tags return to their banks and the head passes them
    as usual. The one exception is a row behind a row that reports an
-   exception in cycle h + 1: it is dropped from retire, as without a hold,
-   and read again from the head after the recovery and the hold.
+   exception in cycle h + 1. It is dropped from retire as without a hold,
+   and because every entry of it is younger than the excepting entry, the
+   recovery squashes it and it never commits.
 2. While the hold is seen. From cycle h + 3 until cycle u + 3, ``cmt_valid``
    is zero and ``cmt_exception`` is low, no old tag returns to a free-list
    bank, and the head does not move. The ``cmt_`` fields keep the values of
    the last cycle with a commit or a report, as in any cycle without one.
 3. Clearing. Retirement resumes at the head row, in order, with no row lost
-   or repeated. If the head row is ready in cycle u + 1, it commits (or
-   reports its exception) in cycle u + 4, and the rows behind it follow one a
-   cycle as the Retire rule gives; otherwise it commits as soon as the Retire
-   rule allows after u + 1. If a walk or an exception recovery still runs in
-   cycle u, retire resumes when it ends, at the same latency as after a walk
-   without a hold.
-4. What goes on. Completions are taken and recorded; redirects are taken and
-   walk as in Redirects; renaming goes on until the reorder buffer is full,
-   then the group in R1 waits for a free row (counter 7 counts each such
-   cycle). ``rename_hold`` and ``retire_hold`` are independent.
+   or repeated. If the last completion that the head row needs was presented
+   in cycle u - 2 or earlier, the row commits (or reports its exception) in
+   cycle u + 4. If it was presented later, the row commits as it would
+   without a hold, no sooner than the Retire rule allows. The rows behind it
+   follow one a cycle as the Retire rule gives. If a walk has not ended by
+   cycle u + 1, including the walk of a redirect presented in cycle u and
+   that of an exception recovery, retire resumes when it ends, at the same
+   latency as after a walk without a hold.
+4. What goes on. Completions are taken and recorded, and redirects are taken
+   and walk as in Redirects. Renaming goes on until the reorder buffer is full
+   or a free-list bank that the group in R1 draws from is empty. No tag
+   returns to a bank during a hold, and a bank holds 5W/64 tags against W/8
+   rows, so the buffer fills only if no such bank runs out first. The group
+   in R1 then waits, and counters 6 and 7 count as their definitions give.
+   ``rename_hold`` and ``retire_hold`` are independent, and while
+   ``rename_hold`` is also seen no group leaves R1 and neither counter counts.
 5. Redirects and walks. A redirect during a hold squashes, walks and
    restores as in Redirects, rules 1 to 5, and a second redirect extends or is
-   ignored as there. Rule 6 commits nothing, since no row retires. A redirect
+   ignored as there. A walk that frees no row, such as one from the youngest
+   allocated row of a full reorder buffer, leaves the group in R1 waiting for
+   a row until the hold clears. Under rule 6 only the rows of rule 1 commit,
+   since no other row starts to retire. A redirect
    that names an entry of the head row walks every allocated row back to the
    head row (a full walk); R and the older entries of the head row stay, and
    retire at the head once the hold clears.
@@ -294,10 +307,15 @@ retire stages in the design plan) and reads it for commit.
    entry squashes it as without a hold. An exception reported by a row that
    started before h (rule 1) recovers as usual; its walk runs during the hold.
 7. Counters. Counter 1 (retired_uops) counts the bits of ``cmt_valid`` and
-   counter 4 (exceptions) the cycles with ``cmt_exception`` set, so during a
-   hold they count only the rows of rule 1 and then stay unchanged until the
-   first commit or report after u. The other counters count as without a
-   hold. Snapshots work during a hold.
+   counter 4 (exceptions) the cycles with ``cmt_exception`` set. Like every
+   counter they count one cycle after the event and only while count_enable
+   is seen set. No commit or report leaves from cycle h + 3 to u + 3, so
+   neither counts from cycle h + 4 until the cycle after the first commit or
+   report after u. A snapshot of either, requested after the CONTROL write
+   that set the hold and done before the write that clears it, returns
+   exactly the count of the port's commits or reports up to the hold. The
+   other counters count as without a hold, and snapshots work during a
+   hold.
 8. Ring reset. A ring reset returns retire_hold to 0 with the rest of
    CONTROL. The core domain sees the bit clear within three ``core_clk``
    cycles of the ring registers changing, and retirement resumes as in rule
@@ -307,17 +325,24 @@ retire stages in the design plan) and reads it for commit.
 9. Core reset. A core reset alone leaves retire_hold as it is, like the rest
    of the configuration, and empties the reorder buffer, so a hold in
    progress has nothing left to hold. The core domain's synchronizer is
-   cleared by the reset. If the bit is still set, the core domain sees it
-   again from the cycle after the third ``core_clk`` edge at which
-   ``core_rst_n`` is sampled high. No row can be ready to retire by then (the
-   first group is taken in that cycle at the earliest), so the rows renamed
-   after the reset stay unretired until the bit is cleared. While the
+   cleared by the reset. If the bit is set when the core reset ends, whether
+   it stayed set or was written during the reset, the core domain sees it
+   from the cycle after the third ``core_clk`` edge at which ``core_rst_n``
+   is sampled high. No row can start to retire by then, because the first
+   group is taken at the decode port one cycle earlier and takes its
+   reorder-buffer row in that cycle at the earliest. The rows renamed after
+   the reset therefore stay unretired until the bit is cleared. While the
    core domain is in reset, no port accepts a transfer: ``dec_ready`` is low
    and ``exe_`` inputs and ``dis_ready`` are ignored, as Clocks and resets
    gives. The ring port goes on taking words, so CONTROL can be written
    during a core reset.
 10. Both resets. Together they return the bit to 0 and empty the reorder
-    buffer; no hold is seen after them.
+    buffer. The ring reset may end first (at their minimum lengths it lasts
+    40 ns against 53.3 ns), and a CONTROL write taken after it sets the bit
+    again. The hold is then seen as rule 9 gives, or within three
+    ``core_clk`` cycles of the write if that is later, and rows that started
+    to retire before it finish as in rule 1. Without such a write no hold is
+    seen after them.
 
 Collisions with the hold are in the table below (Where requests meet).
 
@@ -359,7 +384,7 @@ address  name        access  fields
                              [1] count_enable, reset 1: the event counters count while set;
                              [2] retire_hold, reset 0, from release 1.2: no row starts to
                              retire while the core domain sees it set (see Retire hold);
-                             other bits read zero
+                             other bits read zero and are ignored on write
 1        SNAP_CTRL   RW      write: [2:0] counter number; starts a snapshot if none is pending,
                              else the write is ignored. read: [2:0] counter number of the last
                              accepted request, [30] pending, [31] done; other bits zero
@@ -474,8 +499,8 @@ squashed; R and the entries older than it are kept.
 5. The first group accepted in cycle c + 2 or later that renames is presented
    at ``dis_valid`` no later than cycle c + N + 8, where N is the number of
    rows walked (R's row and every younger allocated row, including rows of
-   groups with no valid slot), provided decode presents it by cycle c + N + 3 and dispatch and
-   the banks do not stop it. The implementation takes N + 6.
+   groups with no valid slot), provided decode presents it by cycle c + N + 3, a row is free
+   after the walk, and dispatch and the banks do not stop it. The implementation takes N + 6.
 6. A row commits while a walk runs only for entries older than or equal to R.
 
 A second redirect while a walk runs:
@@ -522,14 +547,11 @@ redirect and exception at the head in one cycle         the older of the two ent
                                                         exception is squashed, an older one recovers
 retire push and walk push to one bank                   never in one cycle: retire stops while a walk
                                                         runs
-retire hold and a row already in the retire stages      the row finishes (Retire hold, rule 1)
-(from release 1.2)
-retire hold and an exception at the head                the report waits until the hold clears
-(from release 1.2)
-retire hold and a redirect or walk                      the walk runs; nothing commits during it
-(from release 1.2)
-retire hold and a ring reset                            the hold ends as if cleared by a write
-(from release 1.2)
-retire hold and a core reset                            the bit stays; the emptied buffer stays held
-(from release 1.2)
+retire hold (1.2) and a row in the retire stages        the row finishes, or is squashed behind an
+                                                        exception report (Retire hold, rule 1)
+retire hold (1.2) and an exception at the head          the report waits until the hold clears
+retire hold (1.2) and a redirect or walk                the walk runs, and only the rows of rule 1
+                                                        commit during it
+retire hold (1.2) and a ring reset                      the hold ends as if cleared by a write
+retire hold (1.2) and a core reset                      the bit stays; the emptied buffer stays held
 ======================================================  ====================================================

@@ -43,8 +43,8 @@ core_clk      833.3 ps    rename, reorder buffer, retire, event counters
 ring_clk      10 ns       ring node and configuration, asynchronous to core_clk
 ============  ==========  ======================================================
 
-The two clocks cross in three places only: the two configuration bits
-(ring to core, two-stage synchronizers), the snapshot request (ring to core)
+The two clocks cross in three places only: the configuration bits (ring to
+core, a two-stage synchronizer each, three bits from release 1.2), the snapshot request (ring to core)
 and the snapshot acknowledge (core to ring), each through the synchronizer
 wrapper. The snapshot data is held stable by the handshake and captured in
 the ring domain only after the synchronized acknowledge is seen.
@@ -184,7 +184,9 @@ Retire
   Three stages. A: the read row is the next row to retire; it is ready when
   it is allocated and every live entry is done, or when the first live entry
   that raised an exception has only done live entries ahead of it in the row.
-  A ready row is read from both macros of every bank. B: the read data is
+  A ready row is read from both macros of every bank. No row is taken as
+  ready while a walk runs, while an exception is reported, or (from release
+  1.2) while the synchronized retire_hold is set. B: the read data is
   registered. C: the row's live entries older than any exception and any
   walk target commit; their old tags are pushed into their banks and their
   valid bits cleared, and the commit port registers are loaded. The head
