@@ -7,6 +7,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/views.mk
 include tools/checks.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG = signoff/rename_retire.toml
 SIGNOFF_OUT = build/signoff
@@ -50,9 +51,11 @@ views-read-back:
 	$(MAKE) -j4 views-check
 
 # A pending row opens the ir check of an --only run, so its items decide.
+SHIFTED_CONFIG ?= signoff/rename_retire_shifted.toml
+
 ir-shifted: $(MACRO_LIB_COPY)
 	rm -f $(SIGNOFF_OUT)/ir-shifted/report.json
-	signoff run signoff/rename_retire_shifted.toml --only ir --out $(SIGNOFF_OUT)/ir-shifted; \
+	signoff run $(SHIFTED_CONFIG) --only ir --out $(SIGNOFF_OUT)/ir-shifted; \
 	  python3 scripts/signoff_items.py $(SIGNOFF_OUT)/ir-shifted/report.json ir
 
 power-ratios: $(MACRO_LIB_COPY)
@@ -68,8 +71,10 @@ netlist-routed: $(ROUTED_NETLIST)
 ROUTED_DEF ?= $(ROUTED_DB:.odb=.def)
 PLACED_DEF ?= $(PNR_RESULTS)/3_place.def
 
+UTILIZATION_NETLIST ?= $(PNR_RESULTS)/1_2_yosys.v
+
 utilization: $(ROUTED_DEF) $(PLACED_DEF)
-	python3 scripts/utilization.py $^ --netlist $(PNR_RESULTS)/1_2_yosys.v $(addprefix --lef ,$(PNR_LEFS))
+	python3 scripts/utilization.py $^ --netlist $(UTILIZATION_NETLIST) $(addprefix --lef ,$(PNR_LEFS))
 
 # cells of the routed netlist by origin, and hold chains by the pin they end at
 census: $(ROUTED_NETLIST)
@@ -100,9 +105,11 @@ own-checks: $(MACRO_LIB_COPY)
 	@$(call run_checks,$(OWN_CHECKS))
 
 # Only SIGNOFF PASS counts, because OPEN and PARTIAL also exit with 0.
+SIGNOFF_RUN ?= rename_retire
+
 signoff-run: $(MACRO_LIB_COPY)
 	mkdir -p $(CHECKS_DIR)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rename_retire | tee $(CHECKS_DIR)/signoff.log; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_RUN) | tee $(CHECKS_DIR)/signoff.log; \
 	  grep -q '^SIGNOFF PASS' $(CHECKS_DIR)/signoff.log
 
 signoff: $(MACRO_LIB_COPY)

@@ -289,6 +289,9 @@ foreach inst $added {
   }
 }
 
+# supply pins of the new cells
+global_connect
+
 set file [open $::env(ECO_OUT_NETS) w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file

@@ -3,18 +3,20 @@
 
 Registers, macros and ports keep their names between the two netlists, so
 every net of both can be given a value over random states of these, and nets
-with equal values are taken as equal. An end point (register data, clock gate
-enable, macro input, output port) whose value differs, or that is new, gets
-the fan-in cone of the new netlist, cut at the first nets that the routed
-netlist already holds. The patch is written as a list of edits for the
-layout's ECO stage. The equivalence checks prove the result; the values here
-only choose the cut.
+with equal values are taken as equal. Where end points (register data, clock
+gate enables, macro inputs, output ports) differ, a routed net that many of
+them read takes the value of a new register through one AND or OR gate, if
+that mends end points and breaks none. An end point still wrong, or new, gets
+the fan-in cone of the new netlist, cut at the nets that the routed netlist
+holds. The patch is written as a list of edits for the layout's ECO stage.
+The equivalence checks prove the result; the values here only choose it.
 """
 
 import argparse
 import fnmatch
 import gzip
 import hashlib
+import heapq
 import random
 import re
 import sys
@@ -258,7 +260,7 @@ def seeded(key):
     return random.Random(digest).getrandbits(WIDTH)
 
 
-def simulate(netlist, cells, constants, compiled, held=None):
+def simulate(netlist, cells, constants, compiled):
     """Values of every net, and the nets driven by logic in dependence order."""
     values = {"1'b0": 0, "1'b1": MASK}
     order = []
@@ -273,8 +275,6 @@ def simulate(netlist, cells, constants, compiled, held=None):
             if direction(cell, pin) == "output":
                 values[net] = seeded("state:%s/%s" % (name, pin)) if cell["kind"] != "gate" \
                     else seeded("clock:" + name)
-                if held and net in held:
-                    values[net] = held[net]
 
     # combinational nets in dependence order, without recursion
     for net in list(netlist.driver):
@@ -336,7 +336,6 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--constant", action="append", default=[], help="PORT=0|1 held in functional mode")
     parser.add_argument("--output", required=True, help="edit list for the ECO stage")
-    parser.add_argument("--debug", action="append", default=[])
     parser.add_argument("--ignore-port", action="append", default=[], help="outputs that only test modes drive")
     args = parser.parse_args()
     IGNORED_PORTS.extend(args.ignore_port)
@@ -357,23 +356,12 @@ def main():
                             and kind(routed, n) in ("flop", "latch", "gate", "macro"))
     if any(kind(new, n) != "flop" for n in new_registers):
         raise SystemExit("eco_patch: only new flip-flops are handled")
-    # at reset (state 0) an inverting output is high
-    new_register_nets = {net: (MASK if pin == "QN" else 0)
-                         for name in new_registers for pin, net in new.instances[name][1].items()
+    new_register_nets = {net for name in new_registers for pin, net in new.instances[name][1].items()
                          if direction(cells[new.instances[name][0]], pin) == "output"}
 
     compiled = {}
     routed_values, routed_order = simulate(routed, cells, constants, compiled)
     new_values, _ = simulate(new, cells, constants, compiled)
-    # with the new registers at their reset state the new design acts as the old one
-    held_values, _ = simulate(new, cells, constants, compiled, new_register_nets)
-
-    # old form of each net that the change reaches
-    changed_new = {net for net, value in new_values.items() if held_values[net] != value}
-    routed_by_old = defaultdict(list)
-    for net in routed_values:
-        if net not in ("1'b0", "1'b1"):
-            routed_by_old[routed_values[net]].append(net)
 
     skip = {"flop": ("SE", "SI"), "gate": ("SE",)}
     routed_points = end_points(routed, cells, skip)
@@ -382,19 +370,7 @@ def main():
     if unmatched:
         raise SystemExit("eco_patch: end points without a counterpart: %s" % unmatched[:10])
 
-    # sink pins of each routed net, scan pins left out
-    readers = defaultdict(list)
-    for name, (master, pins) in routed.instances.items():
-        cell = cells[master]
-        if cell["kind"] == "logic":
-            for pin, net in pins.items():
-                if cell["pins"][pin] != "output":
-                    readers[net].append((name, pin))
-    for point, net in routed_points.items():
-        readers[net].append(point)
-
-    # only nets that reach an end point of the routed design are rewired;
-    # logic that feeds new registers alone is new
+    # new registers whose value reaches an end point of the routed design
     reaching = set()
     stack = [net for point, net in new_points.items() if point in routed_points]
     while stack:
@@ -409,33 +385,11 @@ def main():
         if cells[master]["kind"] != "logic":
             continue
         stack.extend(n for p, n in pins.items() if cells[master]["pins"][p] != "output")
-    changed_new &= reaching
-
-    def propagate(moves):
-        after = dict(routed_values)
-        for net in routed_order:
-            instance, pin = routed.driver[net]
-            master, pins = routed.instances[instance]
-            inputs = {p: moves.get((instance, p), after[n]) for p, n in pins.items()
-                      if cells[master]["pins"][p] != "output"}
-            after[net] = evaluate(cells, compiled, master, pin, inputs)
-        return after
-
-    def output_with(instance, pin, value, after, moves):
-        master, pins = routed.instances[instance]
-        inputs = {p: moves.get((instance, p), after[n]) for p, n in pins.items()
-                  if cells[master]["pins"][p] != "output"}
-        old = {out: evaluate(cells, compiled, master, out, inputs)
-               for out, n in pins.items() if cells[master]["pins"][out] == "output"}
-        inputs[pin] = value
-        new_outputs = {out: evaluate(cells, compiled, master, out, inputs) for out in old}
-        return old, new_outputs
 
     # One gate at a time: the routed net that the most wrong end points read
     # takes the new registers' value through an AND or OR gate, where that
     # mends end points and breaks none. Values are cut to a short word for
     # the search, which commutes with every gate.
-    known = set(new_values.values())
     signals = sorted(net for net in new_register_nets if net in reaching)
     topology = {net: index for index, net in enumerate(routed_order)}
     logic_readers = defaultdict(list)
@@ -459,9 +413,7 @@ def main():
     def spread(values, net, value, width):
         """Values after net takes value, over its fan-out only."""
         changed = {net: value}
-        queue = [(topology.get(net, -1), net)]
         seen = {net}
-        import heapq
         heap = []
         for reader in logic_readers.get(net, []):
             for output, output_net in routed.instances[reader][1].items():
@@ -535,19 +487,11 @@ def main():
         value = operate(after[net], signal_values[signal])
         after.update(spread(after, net, value, MASK))
         inserted.append((net, form, signal))
-        if args.debug:
-            print("debug insert", net, form, signal, "mends", mended, "of", len(wrong_now))
-    moves = {}
-    moved_to = {}
-
-    def point_value(point):
-        return moves.get(point, after[routed_points[point]])
-
     wrong, added_points = [], []
     for point, net in sorted(new_points.items()):
         if point not in routed_points:
             added_points.append(point)
-        elif point_value(point) != new_values[net]:
+        elif after[routed_points[point]] != new_values[net]:
             wrong.append(point)
 
     # sources for the new gates
@@ -557,10 +501,13 @@ def main():
         if value in (0, MASK) and net not in ("1'b0", "1'b1"):
             if driver is None or driver[0] == "port" or not routed.instances[driver[0]][0].startswith("TIE"):
                 continue
-        buffer = driver is not None and driver[0] != "port" and \
-            bool(re.match(r"(BUF|HB)", routed.instances[driver[0]][0]))
-        if value not in table or (table[value][1] and not buffer):
-            table[value] = (net, buffer)
+        # a gate's own net first, then a buffered copy, and a bare input port last
+        if driver is None or driver[0] == "port":
+            rank = 2
+        else:
+            rank = 1 if re.match(r"(BUF|HB)", routed.instances[driver[0]][0]) else 0
+        if value not in table or rank < table[value][1]:
+            table[value] = (net, rank)
     created = {}
 
     def source(net):
@@ -587,14 +534,8 @@ def main():
             created[instance] = (master, connections)
         return "new", net
 
-    connections = []
-    inserts = []
-    for net, form, signal in inserted:
-        inserts.append((net, form, signal))
-    for point in wrong + added_points:
-        connections.append((point,) + source(new_points[point]))
-    drives = []
-    rebuilt = {}
+    inserts = inserted
+    connections = [(point,) + source(new_points[point]) for point in wrong + added_points]
 
     with open(args.output, "w") as out:
         for name in new_registers:
@@ -609,7 +550,6 @@ def main():
             for pin, net in sorted(pins.items()):
                 if direction(cells[master], pin) == "output":
                     out.write("output\t%s\t%s\t%s\n" % (name, pin, net))
-        names = {}
         for name, (master, pins) in sorted(created.items()):
             out.write("cell\t%s\t%s\n" % (name, master))
             for pin, source_kind, net in pins:
@@ -627,8 +567,6 @@ def main():
               len(gone_registers)))
     for net, form, signal in inserts:
         print("eco_patch: insert %s %s %s" % (net, form, signal))
-    for net, counterpart in sorted(rebuilt.items()):
-        print("eco_patch: rebuilt net %s as %s" % (net, counterpart))
     for point in wrong + added_points:
         print("eco_patch: end point %s/%s" % point)
     for name in gone_registers:
