@@ -1,12 +1,7 @@
-# the configuration that both bump arrays share
+# the configuration that both bump arrays and both releases share
 
 [vars]
 workload = "test=workload"
-
-[files]
-synth = "build/synth/rename_retire.v"
-def = "build/pnr/results/asap7/rename_retire/base/6_final.def"
-gds = "build/pnr/results/asap7/rename_retire/base/6_final.gds"
 
 # The kit's view carries a placeholder clock-pin energy (1.345 pJ an edge).
 # The copy, written by scripts/macro_liberty.py, leaves the pins' internal
