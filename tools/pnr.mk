@@ -87,9 +87,11 @@ pnr-check: $(PNR_RESULTS)/$(PNR_STAGE).def
 	  --config flow/config.mk --config $(PNR_WORK)/floorplan.mk --netlist $(PNR_NETLIST)
 
 PNR_CLOCK_STAGE ?= 4_cts
+# set to the extraction rules to time a routed stage on its extracted wires
+PNR_CLOCK_RULES ?=
 
 pnr-clock:
-	REPORT_LIBS="$(PNR_SLOW_LIBS)" REPORT_DB=$(PNR_RESULTS)/$(PNR_CLOCK_STAGE).odb REPORT_SDC=$(PNR_SDC) \
+	REPORT_LIBS="$(PNR_SLOW_LIBS)" REPORT_DB=$(PNR_RESULTS)/$(PNR_CLOCK_STAGE).odb REPORT_SDC=$(PNR_SDC) REPORT_RULES=$(PNR_CLOCK_RULES) \
 	  REPORT_RC=flow/rc.tcl PLATFORM_DIR=$(PNR_PLATFORM) \
 	  $(PNR_EXE) -exit scripts/clock_report.tcl | tee $(PNR_WORK)/clock_report.txt
 
