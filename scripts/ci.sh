@@ -34,12 +34,18 @@ function_checks() {
   verdict build/ci/function.log
 }
 
+eco_bench() {
+  make eco-source && signoff run signoff/rename_retire_eco.toml --only design,bench --out build/signoff/ci-eco-bench
+  verdict build/ci/eco-bench.log
+}
+
 early_checks() {
   make early
   verdict build/ci/early.log
 }
 
 step function function_checks
+step eco-bench eco_bench
 step synthesis make synth
 step netlist python3 scripts/netlist_stats.py build/synth/rename_retire.v --min-gated 92 --max-slvt 25
 step layout make pnr-route

@@ -12,7 +12,12 @@ if {[file extension $::env(REPORT_DB)] eq ".def"} {
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 source $::env(REPORT_RC)
-estimate_parasitics -placement
+# a routed layout is timed on its extracted wires
+if {[info exists ::env(REPORT_RULES)] && $::env(REPORT_RULES) ne ""} {
+  extract_parasitics -ext_model_file $::env(REPORT_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 # Walks a clock pin's net back to the port and tells whether a clock
 # gate stands on the way.
