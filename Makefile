@@ -112,11 +112,14 @@ signoff-run: $(MACRO_LIB_COPY)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_RUN) | tee $(CHECKS_DIR)/signoff.log; \
 	  grep -q '^SIGNOFF PASS' $(CHECKS_DIR)/signoff.log
 
+# release 1.1 as frozen, then the release 1.2 ECO on its routed database
 signoff: $(MACRO_LIB_COPY)
 	$(MAKE) synth
 	$(MAKE) pnr-final
 	$(MAKE) views
-	@$(call run_checks,signoff-run $(OWN_CHECKS))
+	$(MAKE) eco-layout
+	$(MAKE) eco-views
+	@$(call run_checks,signoff-run $(OWN_CHECKS) eco-signoff-run eco-own-checks)
 
 # the last netlist of the layout flow against the RTL
 equiv-final: routed-netlist

@@ -9,7 +9,7 @@ ECO_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_STAGES = $(ECO_DIR)/stages
 ECO_REPORTS = $(ECO_DIR)/reports
 ECO_RESULTS = $(PNR_WORK)/results/asap7/rename_retire/eco
-ECO_START = $(PNR_RESULTS)/6_final
+ECO_START = $(PNR_WORK)/results/asap7/rename_retire/base/6_final
 ECO_LAYOUT = $(PNR_EXE) -threads $(THREADS) -exit
 ECO_FILL_CELLS = $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
 	DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
@@ -37,6 +37,9 @@ endif
 
 eco-synth: $(ECO_NETLIST)
 
+# The layout rules stand only where the base layout is the one in hand, as
+# the ECO's own checks run with the ECO layout in its place.
+ifneq ($(PNR_RESULTS),$(ECO_RESULTS))
 # 1: the patch of the routed netlist, applied and swept
 $(ECO_DIR)/edits.tsv: $(ECO_START).v $(ECO_NETLIST) scripts/eco_patch.py
 	mkdir -p $(@D)
@@ -100,6 +103,8 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(PNR_FLOW) FLOW_VARIANT=eco do-6_report
 	$(PNR_FLOW) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
+
+endif
 
 eco-layout: $(ECO_RESULTS)/6_final.odb
 
