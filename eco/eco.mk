@@ -129,3 +129,9 @@ eco-signoff-run: $(MACRO_LIB_COPY)
 	$(MAKE) signoff-run $(ECO_CHECK_VARS)
 
 .PHONY: eco-views eco-own-checks eco-signoff-run
+
+# pins and outline are frozen, so the abstract must be release 1.1's
+eco-abstract:
+	python3 scripts/compare_abstracts.py build/views/rename_retire.lef build/eco/views/rename_retire.lef
+
+.PHONY: eco-abstract
