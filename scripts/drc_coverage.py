@@ -155,6 +155,7 @@ def main():
     parser.add_argument("folders", nargs="+", help="--out folders of sign-off runs with the drc check")
     parser.add_argument("--json", help="write the runs and the union here")
     parser.add_argument("-j", "--jobs", type=int, default=1)
+    parser.add_argument("--need", help="windows that must be drawn, 'column,row' first on each line")
     args = parser.parse_args()
 
     runs = []
@@ -184,6 +185,19 @@ def main():
     print("not covered: " + (" ".join(f"{column},{row}" for column, row in missed) or "none"))
     if args.json:
         Path(args.json).write_text(json.dumps({"runs": runs, "union": sorted(union), "missed": missed}, indent=1))
+    if args.need:
+        needed = []
+        for line in open(args.need):
+            if line.strip():
+                column, row = line.split()[0].split(",")
+                needed.append((int(column), int(row)))
+        if not needed:
+            print(f"error: {args.need} names no window")
+            return 1
+        open_windows = [window for window in needed if window not in union]
+        print(f"needed: {len(needed) - len(open_windows)} of {len(needed)} drawn; not drawn: "
+              + (" ".join(f"{column},{row}" for column, row in open_windows) or "none"))
+        return 1 if open_windows else 0
     return 0
 
 
