@@ -86,6 +86,6 @@ scan-sim: $(SCAN_NETLIST) $(CHECK_MODELS) $(SCAN_BENCH) scripts/scan_chains.py
 
 # standard-cell power at idle and quarter load against full load
 power-ratios:
-	python3 scripts/power_ratios.py --config $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	python3 scripts/power_ratios.py --config $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(POWER_RATIO_FLAGS)
 
 .PHONY: reset-sim reset-sim-netlist routed-netlist scan-sim power-ratios
