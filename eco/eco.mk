@@ -117,7 +117,7 @@ ECO_CHECKS = build/eco/checks
 ECO_CHECK_VARS = PNR_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(ECO_CHECKS) VIEW_DIR=$(abspath build/eco/views) \
 	SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_OUT) SIGNOFF_RUN=rename_retire_eco \
 	SHIFTED_CONFIG=signoff/rename_retire_eco_shifted.toml SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	RTL_FILES="$(ECO_RTL)" PLACED_DEF= UTILIZATION_NETLIST=$(ECO_NETLIST)
+	RTL_FILES="$(ECO_RTL)" PLACED_DEF= UTILIZATION_NETLIST=$(ECO_NETLIST) POWER_RATIO_FLAGS=--plusargs
 
 eco-views: $(ECO_RESULTS)/6_final.odb
 	$(MAKE) views $(ECO_CHECK_VARS)

@@ -51,20 +51,23 @@ def main():
     parser.add_argument("--out", default="build/signoff")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
     parser.add_argument("--reuse", action="store_true", help="read the report of an earlier run where there is one")
+    parser.add_argument("--plusargs", action="store_true",
+                        help="give the workloads as plusargs, for a bench that runs them only chained with others")
     args = parser.parse_args()
+    runs = [(name, "+" + workload if args.plusargs else workload) for name, workload in RUNS]
 
     results = {}
     problems = []
     # the three runs go side by side, each in its own folder
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(RUNS)) as pool:
         started = []
-        for name, workload in RUNS:
+        for name, workload in runs:
             folder = Path(args.out) / f"power-{name}"
             if not (args.reuse and (folder / "report.json").exists()):
                 started.append(pool.submit(run_power, args.config, folder, name, workload, args.timeout))
         for future in started:
             problems += future.result()
-    for name, workload in RUNS:
+    for name, workload in runs:
         result, found = read_report(Path(args.out) / f"power-{name}", name)
         problems += found
         if result:
