@@ -12,6 +12,30 @@ views from a clean clone, passed the whole sign-off run and ran the project's
 own checks. Each measured figure below names the output of that run that it
 comes from.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the retire hold, CONTROL bit 2 (interface description,
+sections Control ring and Retire hold). It is an ECO on the routed database
+of release 1.1, and an integrator sees:
+
+* no change at the ports: the same names, directions, budgets and loads;
+* the same abstract: the outline and all 1,652 pin shapes of
+  ``rename_retire.lef`` equal release 1.1's (``make eco-abstract``); only
+  obstructions inside the block differ;
+* a new configuration bit. Every CONTROL write now loads bit 2, so software
+  written for release 1.1 must write it as 0 (it was undefined before);
+* a renewed netlist, parasitics, timing models and GDS, written from the ECO
+  database into ``build/eco/views/`` by ``make eco-views`` and read back by
+  the own check, which passed on them. Take the models of release 1.2, not
+  release 1.1's.
+
+Fourteen cells were added and two removed; no cell of release 1.1 moved or
+changed size. Timing, power and static drop are within a few tenths of a
+picosecond, milliwatt and per cent of release 1.1's (run record Release 1.2:
+the retire hold as an ECO on the release 1.1 layout). The figures in the
+sections below are release 1.1's unless a section says otherwise.
+
 Views
 -----
 
@@ -259,8 +283,7 @@ reset           clock       shortest assertion        acts
 At power-up both resets must be applied with both clocks running. The ring
 registers must hold their reset values before ``core_rst_n`` is released,
 because the core domain takes ``rename_hold``, ``count_enable`` and (from
-release 1.2) ``retire_hold`` from them
-through synchronizers. Asserting both together for their minimum lengths
+release 1.2) ``retire_hold`` from them through synchronizers. Asserting both together for their minimum lengths
 meets this. After that, either reset may be asserted alone in any cycle. The
 behaviour of each domain through a reset of the other is given in the
 interface description (Interface of the rename and retire partition, section

@@ -135,3 +135,11 @@ Every run that decided something, in order. Timing is at the slow corner with
      - 0
      - 0 (router, DRC deck, LVS)
      - 12,263
+   * - 017 release 1.2, retire hold as an ECO on the release 1.1 layout
+     - GDS, sign-off of the ECO
+     - +41.0
+     - 0
+     - +6.7
+     - 0
+     - 0 (router, DRC deck, LVS)
+     - 12,265

@@ -15,33 +15,53 @@ reorder-buffer entries.
 ![Routed block: rename-record macros along the north edge, retire-record macros at the south corners, keep-out at the north-east corner](doc/layout.png)
 
 The picture shows the release 1.1 layout (commit 5e96325), with routing and the
-power grid left out. The specification is in [doc/](doc/): the design plan
+power grid left out; the release 1.2 ECO adds 14 cells to it and moves none. The specification is in [doc/](doc/): the design plan
 (`doc/plan.rst`), the interface description (`doc/interface.rst`), the
 integration notes (`doc/integration.rst`) and the design review
 (`doc/design_review.rst`). Runs are recorded in [runs/](runs/). The tools
 that run each step, and everything specific to them, are in
 [tools/](tools/README.rst).
 
-## Status: release 1.1
+## Status: release 1.2 in sign-off, release 1.1 signed off
 
-Release 1.1 is commit 5e96325. It takes back area and power that repair and
-the clock tree spent in release 1.0, with the function, outline, port budgets
-and targets unchanged (`runs/015-release-1.1.rst`, `runs/016-release-1.1-clock-root.rst`).
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit,
-with an empty build folder, gave **SIGNOFF PASS** (28 checks passed, lock
-among them, the rest not applicable), met both goals of the locked limits and
-passed every own check; its figures are in `runs/signoff.csv`.
-`signoff run signoff/rename_retire.toml --release` on the same layout, in the
-same clone, gave **SIGNOFF PASS** (29 passed, record among them, 18 of 18).
+Release 1.2 adds the retire hold, CONTROL bit 2 (`retire_hold`): while the
+core domain sees it set, no reorder-buffer row starts to retire, and
+completions, redirects, walks and renaming go on
+(`doc/interface.rst`, section Retire hold). No port changes. The ring node
+gains one register (`u_ring.retire_hold`) and the core domain its two-stage
+synchronizer (`u_retire_hold_sync`). The change is an ECO on the routed
+database of release 1.1: `rtl/`, `tb/`, `constraints/` and `flow/` stay as
+release 1.1 left them, `eco/` holds the RTL and testbench patches and the ECO
+stages, and `make` rebuilds release 1.1 before it applies them
+(`runs/017-release-1.2-retire-hold-eco.rst`).
 
-A first release run of release 1.1 (commit 24eced4) had passed sign-off but
-failed the view read-back: the ring_clk pin drove the ring's clock gates
-directly, so the block's ring timing followed the driver outside and the
-model's minimum period lay 15.0 ps below the block without drivers. Each
-clock pin now drives a single root buffer, and the read-back passes, with
-the bare ring_clk periods within 0.8 ps of the block (`runs/016-release-1.1-clock-root.rst`). Release 1.0 (commit d6234f9,
-`runs/013-release-1.0.rst`) stays buildable from its own commit. Later
-commits change documents only.
+On the ECO layout, built by make from committed files on the release 1.1
+layout of its clean release run, the whole sign-off run of
+`signoff/rename_retire_eco.toml` gave **SIGNOFF PASS** (29 checks passed,
+frozen, equiv, rtl and the goals among them; commit 1ab774e, figures in
+`runs/signoff.csv` under `rename_retire_eco`), and every own check passed on
+it (the power-ratio check once it gave the ECO's workloads as plusargs). The frozen check counts 14 cells added (goal at most 40), 2 removed (the
+old read-back logic, excepted with its reason), 0 resized, 0 moved (goal 0)
+and 47 nets rerouted; placement, pins, pin order and outline are unchanged.
+`signoff run signoff/rename_retire_eco.toml --release` on the same layout
+had passed every check it had finished (27, mutants, DRC, power and IR among
+them) when this was written, with the clock, constraint and record checks
+still running.
+
+Release 1.2 is not yet signed off as a release, and release 1.1 (commit
+5e96325) remains the signed-off release. Open: the single `make signoff`
+from a clean checkout that rebuilds release 1.1 and applies the ECO did not
+complete (its release 1.1 sign-off run was killed by the out-of-memory
+killer while other runs shared the machine), `--release` on the base
+configuration was not run, and the seeded DRC draws reached 7 of the 34
+windows that hold ECO cells or rerouted wires (`signoff/pending`, rows
+`release_1_2_clean_run` and `eco_drc_windows`).
+
+Release 1.1 is commit 5e96325 (`runs/015-release-1.1.rst`,
+`runs/016-release-1.1-clock-root.rst`): `make signoff SIGNOFF_FLAGS=--record`
+on a clean checkout gave **SIGNOFF PASS** and passed every own check, and
+`--release` passed on the same layout. Release 1.0 is commit d6234f9
+(`runs/013-release-1.0.rst`).
 
 The one project row in `signoff/pending` notes that the locked limits plan
 170,000 cells, twice the requirements' estimate of about 85,000, so the size
@@ -51,34 +71,34 @@ are estimates (`runs/008-macro-power-model.rst`).
 
 ## Targets and results
 
-Release 1.0 figures are from the release run on commit d6234f9
-(`runs/013-release-1.0.rst`), release 1.1 figures from the release run on
-commit 5e96325 (`runs/016-release-1.1-clock-root.rst`). (e) marks an estimate.
+Release 1.1 figures are from its release run on commit 5e96325
+(`runs/016-release-1.1-clock-root.rst`), release 1.2 figures from the whole
+sign-off run and own checks of the ECO layout (commit 1ab774e,
+`runs/017-release-1.2-retire-hold-eco.rst`). (e) marks an estimate.
 
-| target | limit | release 1.0 | release 1.1 | state (1.1) |
+| target | limit | release 1.1 | release 1.2 | state (1.2) |
 |---|---|---|---|---|
-| clock | 833.3 ps at SS, 0.63 V, 100 C | setup +17.6 ps (SS), hold +5.1 ps (FF); shift setup +290.8 ps | setup +40.6 ps (SS), hold +8.4 ps (FF); shift setup +292.6 ps | met |
-| cell area | at most 12,400 um2 (goal of release 1.1) | 12,813.1 um2 | 12,262.9 um2 | met |
-| full-load power | at most 70.5 mW (goal of release 1.1) | 72.16 mW, of which 31.13 mW macros (e); 69.5 mW with macros by access rate (e) | 69.65 mW, of which 31.17 mW macros (e); 67.0 mW with macros by access rate (e) | met |
-| idle standard-cell power | 15% of full load | 10.7% (4.38 of 41.02 mW) (e) | 9.7% (3.73 of 38.48 mW) | met |
-| quarter-load standard-cell power | 40% of full load | 37.5% (15.40 of 41.02 mW) (e) | 37.0% (14.22 of 38.48 mW) | met |
-| rename throughput | 7.95 micro-ops a cycle | 8.0 | 8.0 | met |
-| retire throughput | 7.95 micro-ops a cycle | 8.0 | 8.0 | met |
-| walk | 1 row a cycle | 1.0 | 1.0 | met |
-| cells | about 85,000 (W nearest, range 192 to 512) | 78,460 at W = 512 | 78,460 at W = 512 (91,449 placed) | W = 512 |
-| outline | 1.6:1, 63% at RTL freeze, die at most 25,003 um2 | core 194.40 x 121.50 um, die 198.72 x 125.82 um (25,003 um2), 62.58% of the final netlist | unchanged | met |
-| clock tree | none | 932 BUFx12, latency 329 ps, skew 40.7 ps (SS), 8.11 mW (e) | 727 BUFx4f to BUFx12 (one a root buffer at the ring_clk pin), latency 275 ps, port skew 26.3 ps (SS), 6.14 mW (e) | n/a |
-| clock-gated flops | 92% | 97.88% synthesized and routed | 97.88% | met |
-| SLVT cells | 25% | 10.15% synthesized, 6.01% routed | 10.15% synthesized, 9.12% routed | met |
-| static IR drop | 2.4% at full load, each rail | 1.89% VDD, 1.81% VSS (e); shifted bumps 1.90% and 1.86% (e) | 1.81% VDD, 1.72% VSS (e); shifted bumps 1.81% and 1.77% (e) | met |
-| DRC | clean | 0 judged markers; the kit deck ran on 52 of the die's 260 windows of 10 um, and ten seeded draws took it to 200 windows (76.9%, `runs/014-drc-coverage.rst`) | 0 judged markers on 52 windows | met |
-| LVS | clean | clean; the GDS's metal and vias traced to the cells' pins, no device extracted (the kit has no LVS deck), register files as black boxes by their LEF pins | the same | met |
-| routing, electrical | clean | 0 router violations, no slew, capacitance or fanout miss | the same | met |
+| clock | 833.3 ps at SS, 0.63 V, 100 C | setup +40.6 ps (SS), hold +8.4 ps (FF); shift setup +292.6 ps | setup +41.0 ps (SS), hold +6.7 ps (FF); shift setup +296.7 ps | met |
+| cell area | at most 12,400 um2 (goal of release 1.1) | 12,262.9 um2 | 12,264.7 um2 | met |
+| full-load power | at most 70.5 mW (goal of release 1.1) | 69.65 mW (e) | 69.66 mW (e) | met |
+| idle standard-cell power | 15% of full load | 9.7% | 9.7% (3.74 of 38.49 mW) (e) | met |
+| quarter-load standard-cell power | 40% of full load | 37.0% | 37.0% (14.23 of 38.49 mW) (e) | met |
+| ECO size | at most 40 cells added apart from fill, no start cell moved | n/a | 14 added, 2 removed, 0 resized, 0 moved, 47 nets rerouted | met |
+| abstract | unchanged from release 1.1 | n/a | outline and all 1,652 pins equal | met |
+| rename, retire, walk throughput | 7.95, 7.95 micro-ops and 1 row a cycle | 8.0, 8.0, 1.0 | 8.0, 8.0, 1.0 | met |
+| cells | about 85,000 (W nearest, range 192 to 512) | 78,460 at W = 512 (91,449 placed) | 78,475 (91,461 placed) | W = 512 |
+| outline | 1.6:1, 63% at RTL freeze, die at most 25,003 um2 | core 194.40 x 121.50 um, die 198.72 x 125.82 um | unchanged | met |
+| clock tree | none | 727 cells, latency 275 ps, skew 52.3 ps, port skew 26.3 ps (SS), 6.14 mW (e) | unchanged tree; latency 274.9 ps, skew 52.2 ps, port skew 26.3 ps (SS), 6.15 mW (e) | n/a |
+| clock-gated flops | 92% | 97.88% | passed (own check) | met |
+| SLVT cells | 25% | 9.12% routed | passed (own check) | met |
+| static IR drop | 2.4% at full load, each rail | 1.81% VDD, 1.72% VSS; shifted 1.81%, 1.77% (e) | 1.81% VDD, 1.72% VSS; shifted 1.81%, 1.77% (e) | met |
+| DRC | clean | 0 judged markers on 52 of 260 windows | 0 judged markers on 94 of 260 windows (run and one seeded draw); 7 of the 34 windows that hold ECO cells or rerouted wires drawn | open (27 ECO windows undrawn) |
+| LVS, routing, electrical | clean | clean | clean | met |
 | coverage | 90% lines and branches | 100% and 99.5% | 100% and 99.5% | met |
-| mutants | 85% of 30, 70% of 20 | 90% and 95%; 93% (28 of 30) in the `--release` run with the added test | 93% and 95% | met |
-| scan | 16 chains, chain 15 on ring_clk | 16 chains of 737 to 738 flops and 126, shifted on the routed netlist | the same, chains ordered by leaf clock | met |
+| mutants | 85% of 30, 70% of 20 | 93% and 95% | 93% and 95% | met |
+| scan | 16 chains, chain 15 on ring_clk | 737 to 738 flops and 126 | 737 to 739 and 127, shifted on the routed netlist | met |
 | reset | no register unknown after reset | RTL and routed netlist | RTL and routed netlist | met |
-| view read-back | own check: models within their band of the block | passed | passed; every bare row within 1.6 ps of the block | met |
+| view read-back | own check | passed | passed | met |
 
 ## Building
 
@@ -97,7 +117,9 @@ every result is rebuilt from the committed files.
 | `make checks` | the quick own checks (netlist shares, utilization, scan shift, reset from unknown) |
 | `make census` | cells and area of the routed netlist by origin (synthesis, repair, hold, tree, ports) and hold chains by the pin they end at |
 | `make views` | hand-off views into `build/views/`; `make views-check` reads them back |
-| `make signoff` | synthesis, layout to GDS, views, the whole sign-off run and every own check; fails unless sign-off says SIGNOFF PASS and every own check passes; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco-layout` | the release 1.2 ECO on the routed release 1.1 database: patched copy, its synthesis, patch, placement, scan, route, timing, fill and stream-out into `build/eco/` and the flow's `eco` variant |
+| `make signoff` | synthesis, layout to GDS, views, the whole sign-off run and every own check of release 1.1, then the ECO, its views, its whole sign-off run, its own checks and the abstract comparison; fails unless both sign-off runs say SIGNOFF PASS and every own check passes; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
-Only `SIGNOFF PASS` from `signoff run signoff/rename_retire.toml` signs the
+Only `SIGNOFF PASS` from `signoff run signoff/rename_retire.toml` (release
+1.1) and `signoff run signoff/rename_retire_eco.toml` (release 1.2) signs the
 block off. What is open stands in `signoff/pending`.
