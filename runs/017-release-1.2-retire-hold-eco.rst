@@ -276,9 +276,8 @@ What failed or went unchecked
   from a layout rebuilt in the same make call.
 * ``signoff run signoff/rename_retire_eco.toml --release --out
   build/signoff/eco-release`` on the ECO layout (its first start was killed
-  with the clean run) had passed every check that it had finished, 27 of
-  them, when this record was written; the clock, constraint and record
-  checks had not yet ended.
+  with the clean run) passed: ``SIGNOFF PASS rename_retire_eco: 30 passed``,
+  record 18 of 18. It is the only release run of this session.
 * ``--release`` on the base configuration was not run in this session.
 * DRC: 7 of the 34 windows that hold an ECO cell or a rerouted wire were
   drawn (94 of the die's 260 in all), with no judged marker; the 27 others

@@ -44,9 +44,7 @@ it (the power-ratio check once it gave the ECO's workloads as plusargs). The fro
 old read-back logic, excepted with its reason), 0 resized, 0 moved (goal 0)
 and 47 nets rerouted; placement, pins, pin order and outline are unchanged.
 `signoff run signoff/rename_retire_eco.toml --release` on the same layout
-had passed every check it had finished (27, mutants, DRC, power and IR among
-them) when this was written, with the clock, constraint and record checks
-still running.
+gave **SIGNOFF PASS** (30 passed, record 18 of 18).
 
 Release 1.2 is not yet signed off as a release, and release 1.1 (commit
 5e96325) remains the signed-off release. Open: the single `make signoff`
