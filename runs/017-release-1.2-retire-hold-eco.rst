@@ -278,7 +278,11 @@ What failed or went unchecked
   build/signoff/eco-release`` on the ECO layout (its first start was killed
   with the clean run) passed: ``SIGNOFF PASS rename_retire_eco: 30 passed``,
   record 18 of 18. It is the only release run of this session.
-* ``--release`` on the base configuration was not run in this session.
+* ``signoff run signoff/rename_retire.toml --release --out
+  build/signoff/base-release``, on the release 1.1 layout of this build
+  folder (copied from release 1.1's clean release run, not rebuilt), passed
+  after the above: ``SIGNOFF PASS rename_retire: 29 passed``, record among
+  them.
 * DRC: 7 of the 34 windows that hold an ECO cell or a rerouted wire were
   drawn (94 of the die's 260 in all), with no judged marker; the 27 others
   are unchecked (project row ``eco_drc_windows`` in ``signoff/pending``).

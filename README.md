@@ -44,14 +44,16 @@ it (the power-ratio check once it gave the ECO's workloads as plusargs). The fro
 old read-back logic, excepted with its reason), 0 resized, 0 moved (goal 0)
 and 47 nets rerouted; placement, pins, pin order and outline are unchanged.
 `signoff run signoff/rename_retire_eco.toml --release` on the same layout
-gave **SIGNOFF PASS** (30 passed, record 18 of 18).
+gave **SIGNOFF PASS** (30 passed, record 18 of 18), and `signoff run
+signoff/rename_retire.toml --release` on the release 1.1 layout in the same
+build folder gave **SIGNOFF PASS** (29 passed, record among them), which
+shows the frozen design unchanged at its figures.
 
 Release 1.2 is not yet signed off as a release, and release 1.1 (commit
 5e96325) remains the signed-off release. Open: the single `make signoff`
 from a clean checkout that rebuilds release 1.1 and applies the ECO did not
 complete (its release 1.1 sign-off run was killed by the out-of-memory
-killer while other runs shared the machine), `--release` on the base
-configuration was not run, and the seeded DRC draws reached 7 of the 34
+killer while other runs shared the machine), and the seeded DRC draws reached 7 of the 34
 windows that hold ECO cells or rerouted wires (`signoff/pending`, rows
 `release_1_2_clean_run` and `eco_drc_windows`).
 
