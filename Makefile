@@ -119,7 +119,7 @@ signoff: $(MACRO_LIB_COPY)
 	$(MAKE) views
 	$(MAKE) eco-layout
 	$(MAKE) eco-views
-	@$(call run_checks,signoff-run $(OWN_CHECKS) eco-signoff-run eco-own-checks eco-abstract)
+	@$(call run_checks,signoff-run $(OWN_CHECKS) eco-signoff-run eco-own-checks eco-abstract eco-route-drc)
 
 # the last netlist of the layout flow against the RTL
 equiv-final: routed-netlist

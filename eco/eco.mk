@@ -135,3 +135,10 @@ eco-abstract:
 	python3 scripts/compare_abstracts.py build/views/rename_retire.lef build/eco/views/rename_retire.lef
 
 .PHONY: eco-abstract
+
+# The router's own DRC report of the ECO route covers the whole die; it
+# stands in for the windows that the sign-off deck's seeded draws do not reach.
+eco-route-drc: $(ECO_STAGES)/4_route.odb
+	python3 scripts/route_drc.py $(ECO_REPORTS)/route_drc.rpt
+
+.PHONY: eco-route-drc
