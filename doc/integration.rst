@@ -31,9 +31,14 @@ of release 1.1, and an integrator sees:
   release 1.1's.
 
 Fourteen cells were added and two removed; no cell of release 1.1 moved or
-changed size. Timing, power and static drop are within a few tenths of a
-picosecond, milliwatt and per cent of release 1.1's (run record Release 1.2:
-the retire hold as an ECO on the release 1.1 layout). The figures in the
+changed size. Setup slack, power and static drop are within a few tenths of
+a picosecond, milliwatt and per cent of release 1.1's. Hold slack at the fast
+corner is 1.7 ps lower on the input ports (+6.7 ps worst): the port budgets
+count from the register whose clock arrives nearest the mean of all
+registers, and the three new flops moved that mean enough to pick another
+register, 1.7 ps earlier at the fast corner; the worst path's own delays
+are unchanged to 0.1 ps (run record Release 1.2: the retire hold as an ECO on the release
+1.1 layout). The figures in the
 sections below are release 1.1's unless a section says otherwise.
 
 Views

@@ -161,13 +161,30 @@ nets rerouted                n/a                 47
 ===========================  ==================  ==================
 
 The worst hold path at FF runs from ``dec_uop[172]`` to
-``u_rename.u_decode_input.skid_uop[172]``, an input path on no changed net;
-why it lost 1.7 ps against release 1.1 was not looked into. The mutant
-survivors are those of release 1.1 (clock gate test pin, the exception age
-compare, a free-list push); none lies in a file the patch changes, and every
-mutant drawn in those files was killed. The frozen check counts 47 nets
-rerouted against the 41 that the route stage destroyed and routed again;
-the difference was not looked into.
+``u_rename.u_decode_input.skid_uop[172]``, an input path on no changed net.
+It lost 1.7 ps because its input delay counts from another register: the
+port budgets count from the register whose clock arrives nearest the mean
+arrival of all registers (timing constraints, port budgets), and the three
+new flops moved that mean, so the reference pin at FF moved from
+``u_rename.u_rename_output.skid_fields[530]`` (141.9 ps) to
+``u_retire.g_bank[3].u_bank.read_pc[7]`` (140.2 ps). Both registers' own
+clock arrivals are unchanged to 0.02 ps (flow timer with sign-off's FF
+parasitics, both layouts), and the path's data and capture clock are the
+same to 0.3 ps, so every input-port hold path at FF moves by the same 1.7
+ps. The mutant survivors are those of release 1.1 (clock gate test pin, the
+exception age compare, a free-list push); none lies in a file the patch
+changes, and every mutant drawn in those files was killed.
+
+The frozen check counts 47 nets rerouted against the 41 that the route
+stage destroyed and routed again. A comparison of the two final DEF files'
+routes gives 47 nets with other wires: 39 of the 41 destroyed nets (two came
+back on the same tracks), the output nets of the two swept gates, and six
+nets that the route stage did not destroy (``_011326_``, ``_017780_``,
+``_041277_``, ``_045689_``, ``_052412_`` and ``dis_uop[112]``). Each of the
+six changed in 3 to 14 segments: jogs moved by one to a few tracks where a
+rerouted wire passes, which is the detailed router's repair of its own
+spacing violations around new wires. Sign-off's timing, routing and
+equivalence checks passed with them.
 
 Own checks on the ECO layout
 ----------------------------
@@ -237,64 +254,151 @@ The ECO's cells and the wires of its rerouted nets lie in 34 of the die's
     11,11 11,12 12,3 12,4 12,5 12,6 12,7 12,8 12,9 12,11 12,12 13,6 13,7 13,8
     13,9 13,10 13,11 13,12 14,7
 
-The deck draws 52 windows at random in each run, so a seeded run reaches
-about a fifth of these, and covering all 34 takes some twenty draws of 30 to
-40 minutes each. In this session the whole run and one seeded draw ran
-(``signoff run signoff/rename_retire_eco.toml --only drc --seed 1 -j 2 --out
-build/signoff/eco-drc-seed-1``; a second and third draw were stopped when
-the machine ran short of memory)::
+The deck draws 52 windows in each run, and not uniformly: windows over the
+register files come up seldom (12,12, a rerouted wire over a north-edge
+register file, was cut by one of 73 seeds). So seeds were screened first:
+each screen started ``signoff run signoff/rename_retire_eco.toml --only drc
+--seed N -j 1`` and stopped it once its 52 window files were written (about
+three minutes, before the deck ran), and the windows were read from those
+files as ``scripts/drc_coverage.py`` reads them. Screens of seeds 2 to 64,
+77, 78 and 100 to 107 gave the set of full draws below, each run to the end
+with its own ``--out`` (``... --seed N -j 2 --out
+build/signoff/eco-drc-seed-N``, 34 to 78 minutes each on a loaded machine).
+The screens checked nothing. All runs are on the ECO layout whose database
+the clean run rebuilt unchanged::
 
     build/eco/signoff/rename_retire_eco: drc pass, 52 windows (52 new), 0 violations, 101563 stock markers
     build/signoff/eco-drc-seed-1: drc pass, 52 windows (42 new), 0 violations, 100696 stock markers
-    union: 94 of 260 windows (36.2%), grid 20 x 13 of 9.936 x 9.678 um
-    needed: 7 of 34 drawn; not drawn: 7,3 8,3 9,3 10,7 10,9 10,10 10,12 11,3 11,6 11,7 11,8 11,9 11,10 11,11 11,12 12,3 12,5 12,7 12,8 12,11 12,12 13,6 13,7 13,8 13,10 13,12 14,7
+    build/signoff/eco-drc-seed-5: drc pass, 52 windows (27 new), 0 violations, 102570 stock markers
+    build/signoff/eco-drc-seed-6: drc pass, 52 windows (27 new), 0 violations, 100359 stock markers
+    build/signoff/eco-drc-seed-33: drc pass, 52 windows (21 new), 0 violations, 100587 stock markers
+    build/signoff/eco-drc-seed-29: drc pass, 52 windows (12 new), 0 violations, 101379 stock markers
+    build/signoff/eco-drc-seed-18: drc pass, 52 windows (10 new), 0 violations, 101050 stock markers
+    build/signoff/eco-drc-seed-40: drc pass, 52 windows (7 new), 0 violations, 101979 stock markers
+    build/signoff/eco-drc-seed-38: drc pass, 52 windows (5 new), 0 violations, 99760 stock markers
+    build/signoff/eco-drc-seed-62: drc pass, 52 windows (3 new), 0 violations, 104269 stock markers
+    build/signoff/eco-drc-seed-106: drc pass, 52 windows (2 new), 0 violations, 100548 stock markers
+    union: 208 of 260 windows (80.0%), grid 20 x 13 of 9.936 x 9.678 um
+    not covered: 1,0 2,0 3,0 4,0 5,0 15,0 17,0 18,0 1,1 2,1 3,1 4,1 17,1 1,2 2,2 3,2 16,2 17,2 18,2 0,3
+        13,3 0,4 14,6 19,6 0,7 1,8 4,10 7,10 9,10 12,10 17,10 18,10 19,10 0,11 4,11 6,11 7,11 8,11 9,11
+        10,11 17,11 18,11 19,11 3,12 4,12 5,12 6,12 7,12 9,12 17,12 18,12 19,12
+    needed: 34 of 34 drawn; not drawn: none
 
-No judged marker was found in any window. The markers of the 13 rules that
-stock blocks break too (101,563 and 100,696) are not judged by the deck. The
-target of drawing every ECO window is missed: 7 of 34 are drawn. Of the nine
-windows that hold a new cell, two (12,9 and 13,11) are drawn and seven are
-not.
+Every run passed: no judged marker in any of the 11 runs, and the markers
+of the 13 rules that stock blocks break too (99,760 to 104,269 a run) are
+not judged by the deck. All 34 ECO windows are drawn, and 208 of the die's
+260 windows (80.0%); the 52 never drawn lie mostly over the register files
+and along the die's edge. Beside the deck, ``make eco-route-drc`` reads the
+router's own DRC report of the ECO route stage, which covers the whole die:
+it lists no violation.
+
+The clean run
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
+e3c4213 with an empty build folder, from 02:24 UTC. Seeded DRC draws and
+window screens (section DRC windows of the ECO) shared the machine with it, and the
+release runs below started as soon as each whole run had written its
+record; the out-of-memory killer, which stopped the previous attempt, did
+not act. It rebuilt
+synthesis (41 s) and the release 1.1 layout (final database at 02:31:37,
+GDS at 02:32:38), wrote the release 1.1 views, ran the ECO stages (patch to
+fill in under two minutes, the ECO's final database and GDS by 02:36:58)
+and wrote the ECO's views. The rebuilt ECO database and DEF are
+byte-for-byte those that the figures above come from (same MD5 sums); the
+GDS files differ in bytes, as a stream carries its time of writing, and
+were not compared shape by shape. Then, in order:
+
+==================================  =========================================
+step                                result
+==================================  =========================================
+sign-off, release 1.1 layout        SIGNOFF PASS rename_retire: 28 passed
+                                    (record written: 16 figures, equal to
+                                    the committed rows), 3,663 s
+own checks, release 1.1 layout      all passed: netlists, utilization
+                                    70.46%, scan shift (chain 15 126 flops),
+                                    reset (RTL and netlist), views read-back,
+                                    shifted-bump drop 1.81% / 1.77%, idle
+                                    9.7% and quarter 37.0%
+sign-off, ECO layout                SIGNOFF PASS rename_retire_eco: 29 passed
+                                    (record written: 18 figures, equal to
+                                    the committed rows; frozen, equiv, rtl,
+                                    goals among them), 4,523 s
+own checks, ECO layout              netlists, utilization 70.47%, scan shift
+                                    (chain 7 739 flops, chain 15 127), reset
+                                    (RTL and netlist) and shifted-bump drop
+                                    1.81% / 1.77% passed; view read-back
+                                    failed (disk full, below); power ratios
+                                    failed: none of its three power runs
+                                    gave a result within the check's hour on
+                                    the loaded machine (below)
+abstract against release 1.1        ABSTRACTS EQUAL: outline and all 1,652
+                                    pins
+==================================  =========================================
+
+The machine's disk filled for about a quarter of an hour near 06:05 UTC
+(the window screens of the DRC section below wrote about 450 MB each into
+another build folder). The ECO's view read-back ran in that time: its four
+netlist sessions lost the second half of their logs, and the check failed
+(``no annotation report``, ``no register arrivals``) rather than pass on
+them. Once space was freed it was run again on the same views (``make
+eco-own-checks OWN_CHECKS=views-read-back`` in the clone) and passed (720
+s, VIEWS CHECK PASS).
+
+The ECO's power-ratio check then started its three power runs together
+while three DRC draws and the ECO's release run loaded the machine (load
+average near 30 on 15 cores); none finished within the check's limit of an
+hour, and the check failed (``no result after 3600 s``). It was run again
+(``make eco-own-checks OWN_CHECKS=power-ratios`` in the clone); it was still running when this record was written.
+
+So the single make call ended with exit status 2 after 5 h 10 min, with
+these two own checks failed and every other step passed.
+
+Release runs on the clean run's layouts, each with its own ``--out``, after
+the whole runs had written the record:
+
+* ``signoff run signoff/rename_retire.toml --release -j 8 --out
+  build/signoff/base-release``: ``SIGNOFF PASS rename_retire: 29 passed``,
+  the record check among them, 4,651 s. The rebuilt release 1.1 database
+  matches release 1.1's recorded figures, which shows the frozen design
+  unchanged.
+* ``signoff run signoff/rename_retire_eco.toml --release -j 8 --out
+  build/signoff/eco-release``: its first start ran while the disk was
+  full and broke off in several checks; started again once space was freed,
+  it was still running when this record was written.
+
+The test command (``.ci/run``) ran on a fresh clone of e3c4213 with an empty
+HOME and passed all 11 steps, the patched design's bench among them, in
+2,231 s on a loaded machine.
 
 What failed or went unchecked
 -----------------------------
 
-* The single ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
-  (commit 438bd0b, build folder empty), which rebuilds release 1.1, applies
-  the ECO and signs off both configurations, did not complete. It rebuilt
-  synthesis and the release 1.1 layout (6.5 minutes to the final database)
-  and its views, but its release 1.1 sign-off run was killed by the kernel's
-  out-of-memory killer after 927 s (bench, coverage, equivalence and the
-  structural checks had passed), while the ECO's ``--release`` run, a DRC
-  draw and three power runs shared the machine. That run was stopped and not
-  repeated in this session. So this session does not show the base
-  configuration passing on a rebuilt release 1.1 database with its record
-  check; release 1.1's own clean release run (commit 5e96325) shows it for
-  the same RTL, constraints and flow, and the base configuration differs
-  from that commit's only in naming its files itself.
-* The ECO's figures above come from ECO stages that make ran on the release
-  1.1 layout of that clean release run, copied into this build folder, not
-  from a layout rebuilt in the same make call.
-* ``signoff run signoff/rename_retire_eco.toml --release --out
-  build/signoff/eco-release`` on the ECO layout (its first start was killed
-  with the clean run) passed: ``SIGNOFF PASS rename_retire_eco: 30 passed``,
-  record 18 of 18. It is the only release run of this session.
-* ``signoff run signoff/rename_retire.toml --release --out
-  build/signoff/base-release``, on the release 1.1 layout of this build
-  folder (copied from release 1.1's clean release run, not rebuilt), passed
-  after the above: ``SIGNOFF PASS rename_retire: 29 passed``, record among
-  them.
-* DRC: 7 of the 34 windows that hold an ECO cell or a rerouted wire were
-  drawn (94 of the die's 260 in all), with no judged marker; the 27 others
-  are unchecked (project row ``eco_drc_windows`` in ``signoff/pending``).
-* The test command was changed to run the patched design's bench; that step
-  passed locally (2 min 52 s under load), and the whole test command was not
-  run again from a fresh clone.
-* The worst hold path at FF lost 1.7 ps on a path the ECO did not touch, and
-  the frozen check counts six more rerouted nets than the route stage
-  destroyed; neither was looked into.
+* The single ``make signoff SIGNOFF_FLAGS=--record`` of the clean run ended
+  with two failed own checks of the ECO layout: the view read-back, whose
+  logs were cut short while the disk was full, and the power ratios, whose
+  power runs did not finish within the check's hour on the overloaded
+  machine. Both were run again on the same build (results above). The make
+  call was not repeated as a whole. Both faults came from other runs on the
+  machine (the DRC screens filled the disk), not from the design.
+* An earlier attempt of the clean run (commit 438bd0b) was killed by the
+  out-of-memory killer in its release 1.1 sign-off run while other runs
+  shared the machine; the run above replaces it.
+* DRC: the 52 windows that no run drew, none of them an ECO window, are
+  unchecked by the deck on this layout.
+* The seeded DRC draws were not drawn at random: seeds were screened by the
+  windows they cut, and only seeds that reach undrawn ECO windows were run
+  to the end. Every marker of every full draw is given above; screened
+  seeds that were stopped checked nothing.
+* The ECO's GDS was rebuilt by the clean run and compared with the earlier
+  build only by its database and DEF (equal), not shape by shape.
 * The patch script is a generator, not a check: its result rests on the
   sign-off equivalence checks (equiv and rtl both passed). The checks that
-  this run added were seen to fail on bad input: the ECO timing gate on the
-  first two patches (hold through the new cells at FF), the abstract
-  comparison on a copy with one pin moved, and the window list on a cell
-  list naming a cell that the layout lacks.
+  this release added were seen to fail on bad input: the ECO timing gate on
+  the first two patches (hold through the new cells at FF), the abstract
+  comparison on a copy with one pin moved, the window list on a cell list
+  naming a cell that the layout lacks, and the route DRC check on a release
+  1.1 intermediate report with 17 violations, on an unreadable line and on
+  a missing file.
+* The mutant survivors 9, 14 and 101 are release 1.1's; none lies in a line
+  that the patch changes, and their tests were not improved in this release.

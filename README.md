@@ -35,27 +35,36 @@ release 1.1 left them, `eco/` holds the RTL and testbench patches and the ECO
 stages, and `make` rebuilds release 1.1 before it applies them
 (`runs/017-release-1.2-retire-hold-eco.rst`).
 
-On the ECO layout, built by make from committed files on the release 1.1
-layout of its clean release run, the whole sign-off run of
-`signoff/rename_retire_eco.toml` gave **SIGNOFF PASS** (29 checks passed,
-frozen, equiv, rtl and the goals among them; commit 1ab774e, figures in
-`runs/signoff.csv` under `rename_retire_eco`), and every own check passed on
-it (the power-ratio check once it gave the ECO's workloads as plusargs). The frozen check counts 14 cells added (goal at most 40), 2 removed (the
-old read-back logic, excepted with its reason), 0 resized, 0 moved (goal 0)
-and 47 nets rerouted; placement, pins, pin order and outline are unchanged.
-`signoff run signoff/rename_retire_eco.toml --release` on the same layout
-gave **SIGNOFF PASS** (30 passed, record 18 of 18), and `signoff run
-signoff/rename_retire.toml --release` on the release 1.1 layout in the same
-build folder gave **SIGNOFF PASS** (29 passed, record among them), which
-shows the frozen design unchanged at its figures.
+Release 1.2 is commit e3c4213 (its design; later commits add records and one
+own check). `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of it,
+with an empty build folder, rebuilt release 1.1, applied the ECO and gave
+**SIGNOFF PASS** on both configurations: `signoff/rename_retire.toml` on the
+rebuilt release 1.1 layout (28 passed) and `signoff/rename_retire_eco.toml`
+on the ECO layout (29 passed: frozen, equiv, rtl and the goals among them).
+Both records equal the committed `runs/signoff.csv`. `--release` then gave
+**SIGNOFF PASS** on both: base 29 passed, record among them, which shows the
+frozen design unchanged; on the ECO it was still running when this was
+written. Every own check passed on the release 1.1 layout. On the ECO
+layout all passed but two, which failed in the make call for causes outside
+the design: the view read-back, while the machine's disk was full (it
+passed when run again on the same views), and the power ratios, whose power
+runs did not finish within the check's hour on the overloaded machine (run
+again, still running when this was written). Until both stand, release 1.1
+(commit 5e96325) remains the signed-off release. The frozen check counts 14 cells added (goal at most 40), 2
+removed (the old read-back logic, excepted with its reason), 0 resized, 0
+moved (goal 0) and 47 nets rerouted; placement, pins, pin order and outline
+are unchanged, and the abstract equals release 1.1's.
 
-Release 1.2 is not yet signed off as a release, and release 1.1 (commit
-5e96325) remains the signed-off release. Open: the single `make signoff`
-from a clean checkout that rebuilds release 1.1 and applies the ECO did not
-complete (its release 1.1 sign-off run was killed by the out-of-memory
-killer while other runs shared the machine), and the seeded DRC draws reached 7 of the 34
-windows that hold ECO cells or rerouted wires (`signoff/pending`, rows
-`release_1_2_clean_run` and `eco_drc_windows`).
+DRC: the whole ECO run and ten seeded draws, each with its own `--out`, drew
+all 34 windows that hold an ECO cell or a rerouted wire, and 208 of the die's
+260 windows, with no judged marker (seeds chosen by the windows they cut;
+run record, section DRC windows of the ECO). The router's own DRC report of
+the ECO route lists no violation on the whole die (`make eco-route-drc`).
+The one row in `signoff/pending` notes that the locked limits plan 170,000
+cells, twice the requirements' estimate of about 85,000, so the size check
+would pass a netlist far larger than the specification intends. Power and
+static-drop figures rest on the specification's macro power estimate and are
+estimates (`runs/008-macro-power-model.rst`).
 
 Release 1.1 is commit 5e96325 (`runs/015-release-1.1.rst`,
 `runs/016-release-1.1-clock-root.rst`): `make signoff SIGNOFF_FLAGS=--record`
@@ -63,18 +72,13 @@ on a clean checkout gave **SIGNOFF PASS** and passed every own check, and
 `--release` passed on the same layout. Release 1.0 is commit d6234f9
 (`runs/013-release-1.0.rst`).
 
-The one project row in `signoff/pending` notes that the locked limits plan
-170,000 cells, twice the requirements' estimate of about 85,000, so the size
-check would pass a netlist far larger than the specification intends. Power
-and static-drop figures rest on the specification's macro power estimate and
-are estimates (`runs/008-macro-power-model.rst`).
-
 ## Targets and results
 
 Release 1.1 figures are from its release run on commit 5e96325
-(`runs/016-release-1.1-clock-root.rst`), release 1.2 figures from the whole
-sign-off run and own checks of the ECO layout (commit 1ab774e,
-`runs/017-release-1.2-retire-hold-eco.rst`). (e) marks an estimate.
+(`runs/016-release-1.1-clock-root.rst`), release 1.2 figures from the clean
+run of commit e3c4213: its whole sign-off run and own checks of the ECO
+layout, whose figures equal those of the earlier ECO run at commit 1ab774e
+(`runs/017-release-1.2-retire-hold-eco.rst`). (e) marks an estimate.
 
 | target | limit | release 1.1 | release 1.2 | state (1.2) |
 |---|---|---|---|---|
@@ -92,7 +96,7 @@ sign-off run and own checks of the ECO layout (commit 1ab774e,
 | clock-gated flops | 92% | 97.88% | passed (own check) | met |
 | SLVT cells | 25% | 9.12% routed | passed (own check) | met |
 | static IR drop | 2.4% at full load, each rail | 1.81% VDD, 1.72% VSS; shifted 1.81%, 1.77% (e) | 1.81% VDD, 1.72% VSS; shifted 1.81%, 1.77% (e) | met |
-| DRC | clean | 0 judged markers on 52 of 260 windows | 0 judged markers on 94 of 260 windows (run and one seeded draw); 7 of the 34 windows that hold ECO cells or rerouted wires drawn | open (27 ECO windows undrawn) |
+| DRC | clean | 0 judged markers on 52 of 260 windows | 0 judged markers in 11 runs on 208 of 260 windows, all 34 ECO windows among them; router's DRC of the ECO route clean | met |
 | LVS, routing, electrical | clean | clean | clean | met |
 | coverage | 90% lines and branches | 100% and 99.5% | 100% and 99.5% | met |
 | mutants | 85% of 30, 70% of 20 | 93% and 95% | 93% and 95% | met |
