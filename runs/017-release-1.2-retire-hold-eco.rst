@@ -349,7 +349,11 @@ The ECO's power-ratio check then started its three power runs together
 while three DRC draws and the ECO's release run loaded the machine (load
 average near 30 on 15 cores); none finished within the check's limit of an
 hour, and the check failed (``no result after 3600 s``). It was run again
-(``make eco-own-checks OWN_CHECKS=power-ratios`` in the clone); it was still running when this record was written.
+(``make eco-own-checks OWN_CHECKS=power-ratios`` in the clone). Its first rerun failed again: the idle run could not empty
+its folder, which the power run left by the timed-out check still held.
+With that folder removed, the second rerun passed (940 s): full load 69.66
+mW (e), quarter 37.0% (14.23 of 38.49 mW), idle 9.7% (3.74 of 38.49 mW),
+equal to the earlier ECO run's figures.
 
 So the single make call ended with exit status 2 after 5 h 10 min, with
 these two own checks failed and every other step passed.
@@ -364,8 +368,9 @@ the whole runs had written the record:
   unchanged.
 * ``signoff run signoff/rename_retire_eco.toml --release -j 8 --out
   build/signoff/eco-release``: its first start ran while the disk was
-  full and broke off in several checks; started again once space was freed,
-  it was still running when this record was written.
+  full and broke off in several checks, and was stopped; started again once
+  space was freed: ``SIGNOFF PASS rename_retire_eco: 30 passed``, record 18
+  of 18 among them, 6,486 s.
 
 The test command (``.ci/run``) ran on a fresh clone of e3c4213 with an empty
 HOME and passed all 11 steps, the patched design's bench among them, in

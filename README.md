@@ -22,7 +22,7 @@ integration notes (`doc/integration.rst`) and the design review
 that run each step, and everything specific to them, are in
 [tools/](tools/README.rst).
 
-## Status: release 1.2 in sign-off, release 1.1 signed off
+## Status: release 1.2 signed off
 
 Release 1.2 adds the retire hold, CONTROL bit 2 (`retire_hold`): while the
 core domain sees it set, no reorder-buffer row starts to retire, and
@@ -43,14 +43,14 @@ rebuilt release 1.1 layout (28 passed) and `signoff/rename_retire_eco.toml`
 on the ECO layout (29 passed: frozen, equiv, rtl and the goals among them).
 Both records equal the committed `runs/signoff.csv`. `--release` then gave
 **SIGNOFF PASS** on both: base 29 passed, record among them, which shows the
-frozen design unchanged; on the ECO it was still running when this was
-written. Every own check passed on the release 1.1 layout. On the ECO
-layout all passed but two, which failed in the make call for causes outside
-the design: the view read-back, while the machine's disk was full (it
-passed when run again on the same views), and the power ratios, whose power
-runs did not finish within the check's hour on the overloaded machine (run
-again, still running when this was written). Until both stand, release 1.1
-(commit 5e96325) remains the signed-off release. The frozen check counts 14 cells added (goal at most 40), 2
+frozen design unchanged; ECO 30 passed, record 18 of 18. Every own check
+passed on both layouts. On the ECO layout two of them failed in the make
+call for causes outside the design and passed when run again on the same
+build: the view read-back, while the machine's disk was full, and the power
+ratios, whose power runs did not finish within the check's hour on the
+overloaded machine. The make call ended with exit status 2 for these two and
+was not repeated whole (run record, section The clean run). Release 1.1
+(commit 5e96325) stays signed off as the previous release. The frozen check counts 14 cells added (goal at most 40), 2
 removed (the old read-back logic, excepted with its reason), 0 resized, 0
 moved (goal 0) and 47 nets rerouted; placement, pins, pin order and outline
 are unchanged, and the abstract equals release 1.1's.
