@@ -125,8 +125,14 @@ signoff: $(MACRO_LIB_COPY)
 equiv-final: routed-netlist
 	$(MAKE) equiv EQUIV_NETLIST=$(abspath build/checks/routed.v)
 
+# two builds' streams, record by record with their dates left out
+GDS_FIRST ?=
+GDS_SECOND ?= $(PNR_RESULTS)/6_final.gds
+gds-compare:
+	python3 scripts/gds_compare.py $(GDS_FIRST) $(GDS_SECOND)
+
 ci:
 	bash scripts/ci.sh
 
 .PHONY: census macro-lib help bench function layout route gds early check-floorplan checks own-checks ir-shifted \
-	netlist-synth netlist-routed utilization views-read-back signoff-run equiv-final signoff ci
+	netlist-synth netlist-routed utilization views-read-back signoff-run equiv-final signoff gds-compare ci
