@@ -296,6 +296,60 @@ The clean run
 -------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
+d8f8ebf with an empty build folder, from 08:44 UTC, with no other run on
+the machine. Commit d8f8ebf holds the design of e3c4213; the commits between
+add the route DRC check to the make call and records, and take two rows out
+of ``signoff/pending``. It rebuilt synthesis and the release 1.1 layout (GDS
+at 08:51), ran the ECO stages (ECO GDS at 08:55), wrote both sets of views,
+and then ran every step of the call in order:
+
+==================================  =========================================
+step                                result
+==================================  =========================================
+sign-off, release 1.1 layout        SIGNOFF PASS rename_retire: 28 passed
+                                    (record written: 16 figures, equal to
+                                    the committed rows), 3,037 s
+own checks, release 1.1 layout      all passed: netlists, utilization
+                                    70.46%, scan shift (chain 15 126 flops),
+                                    reset (RTL and netlist), views read-back
+                                    (354 s), shifted-bump drop 1.81% /
+                                    1.77% (1,528 s), idle 9.7% and quarter
+                                    37.0% (1,142 s)
+sign-off, ECO layout                SIGNOFF PASS rename_retire_eco: 29 passed
+                                    (record written: 16 figures, equal to
+                                    the committed rows; frozen, equiv, rtl,
+                                    goals among them), 3,565 s
+own checks, ECO layout              9 passed, 0 failed, 3,050 s: netlists
+                                    (97.86% of 11,195 flops gated, 9.12%
+                                    SLVT routed), utilization 70.47%, scan
+                                    shift (16 chains, chain 7 739 flops,
+                                    chain 15 127, SCAN PASS), reset (RTL and
+                                    netlist), views read-back (VIEWS CHECK
+                                    PASS), shifted-bump drop 1.81% VDD /
+                                    1.77% VSS, full load 69.66 mW (e),
+                                    quarter 37.0% (14.23 of 38.49 mW), idle
+                                    9.7% (3.74 of 38.49 mW)
+abstract against release 1.1        ABSTRACTS EQUAL: outline and all 1,652
+                                    pins
+router's DRC of the ECO route       ROUTE DRC PASS: no violation
+==================================  =========================================
+
+The call printed ``14 passed, 0 failed`` and ended with ``make signoff exit
+0 after 13389 s`` at 12:27:57 UTC. ``runs/signoff.csv`` was left unchanged
+by both records. The rebuilt databases and DEF files of both layouts have
+the same MD5 sums as the builds that the figures above come from and as the
+earlier clean run. The GDS streams carry their time of writing, so they were
+compared with ``scripts/gds_compare.py`` (``make gds-compare``), which reads
+both streams record by record with the dates blanked: the ECO stream equals
+the earlier build's in all 17,756,959 records, the release 1.1 stream in all
+17,753,907. That script was seen to fail on the release 1.1 stream against
+the ECO stream, on a copy with one coordinate byte changed, on a cut file,
+on garbage and on a missing file.
+
+An earlier clean run, with two own checks failed
+------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
 e3c4213 with an empty build folder, from 02:24 UTC. Seeded DRC draws and
 window screens (section DRC windows of the ECO) shared the machine with it, and the
 release runs below started as soon as each whole run had written its
@@ -307,7 +361,8 @@ fill in under two minutes, the ECO's final database and GDS by 02:36:58)
 and wrote the ECO's views. The rebuilt ECO database and DEF are
 byte-for-byte those that the figures above come from (same MD5 sums); the
 GDS files differ in bytes, as a stream carries its time of writing, and
-were not compared shape by shape. Then, in order:
+were compared record by record only later (section The clean run, both
+equal). Then, in order:
 
 ==================================  =========================================
 step                                result
@@ -321,7 +376,7 @@ own checks, release 1.1 layout      all passed: netlists, utilization
                                     shifted-bump drop 1.81% / 1.77%, idle
                                     9.7% and quarter 37.0%
 sign-off, ECO layout                SIGNOFF PASS rename_retire_eco: 29 passed
-                                    (record written: 18 figures, equal to
+                                    (record written: 16 figures, equal to
                                     the committed rows; frozen, equiv, rtl,
                                     goals among them), 4,523 s
 own checks, ECO layout              netlists, utilization 70.47%, scan shift
@@ -379,13 +434,13 @@ HOME and passed all 11 steps, the patched design's bench among them, in
 What failed or went unchecked
 -----------------------------
 
-* The single ``make signoff SIGNOFF_FLAGS=--record`` of the clean run ended
-  with two failed own checks of the ECO layout: the view read-back, whose
-  logs were cut short while the disk was full, and the power ratios, whose
-  power runs did not finish within the check's hour on the overloaded
-  machine. Both were run again on the same build (results above). The make
-  call was not repeated as a whole. Both faults came from other runs on the
-  machine (the DRC screens filled the disk), not from the design.
+* The first clean run (commit e3c4213) ended with two failed own checks of
+  the ECO layout: the view read-back, whose logs were cut short while the
+  disk was full, and the power ratios, whose power runs did not finish
+  within the check's hour on the overloaded machine. Both faults came from
+  other runs on the machine (the DRC screens filled the disk), not from the
+  design. The clean run of d8f8ebf, alone on the machine, passed every step
+  of the same make call.
 * An earlier attempt of the clean run (commit 438bd0b) was killed by the
   out-of-memory killer in its release 1.1 sign-off run while other runs
   shared the machine; the run above replaces it.
@@ -395,8 +450,9 @@ What failed or went unchecked
   windows they cut, and only seeds that reach undrawn ECO windows were run
   to the end. Every marker of every full draw is given above; screened
   seeds that were stopped checked nothing.
-* The ECO's GDS was rebuilt by the clean run and compared with the earlier
-  build only by its database and DEF (equal), not shape by shape.
+* ``--release`` ran on the layout built by the clean run of e3c4213, not
+  on the rebuild of d8f8ebf; the two builds' databases and DEF files are
+  equal byte for byte and their GDS streams record for record.
 * The patch script is a generator, not a check: its result rests on the
   sign-off equivalence checks (equiv and rtl both passed). The checks that
   this release added were seen to fail on bad input: the ECO timing gate on
@@ -407,3 +463,6 @@ What failed or went unchecked
   a missing file.
 * The mutant survivors 9, 14 and 101 are release 1.1's; none lies in a line
   that the patch changes, and their tests were not improved in this release.
+  That they cannot be seen at the ports (run record of release 1.0) rests on
+  reading the RTL, not on a proof: sign-off's mutants check proved none of
+  them equivalent.

@@ -35,23 +35,26 @@ release 1.1 left them, `eco/` holds the RTL and testbench patches and the ECO
 stages, and `make` rebuilds release 1.1 before it applies them
 (`runs/017-release-1.2-retire-hold-eco.rst`).
 
-Release 1.2 is commit e3c4213 (its design; later commits add records and one
-own check). `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of it,
-with an empty build folder, rebuilt release 1.1, applied the ECO and gave
-**SIGNOFF PASS** on both configurations: `signoff/rename_retire.toml` on the
+Release 1.2 is commit e3c4213 (its design; later commits add records, one
+own check and a GDS comparison, and take two rows out of `signoff/pending`;
+no file that synthesis, the layout or the sign-off configurations read
+changes).
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit d8f8ebf,
+with an empty build folder and nothing else running on the machine, rebuilt
+release 1.1, applied the ECO and ended with exit status 0 after 3 h 43 min:
+**SIGNOFF PASS** on both configurations, `signoff/rename_retire.toml` on the
 rebuilt release 1.1 layout (28 passed) and `signoff/rename_retire_eco.toml`
-on the ECO layout (29 passed: frozen, equiv, rtl and the goals among them).
-Both records equal the committed `runs/signoff.csv`. `--release` then gave
-**SIGNOFF PASS** on both: base 29 passed, record among them, which shows the
-frozen design unchanged; ECO 30 passed, record 18 of 18. Every own check
-passed on both layouts. On the ECO layout two of them failed in the make
-call for causes outside the design and passed when run again on the same
-build: the view read-back, while the machine's disk was full, and the power
-ratios, whose power runs did not finish within the check's hour on the
-overloaded machine. The make call ended with exit status 2 for these two and
-was not repeated whole (run record, section The clean run). Release 1.1
-(commit 5e96325) stays signed off as the previous release. The frozen check counts 14 cells added (goal at most 40), 2
-removed (the old read-back logic, excepted with its reason), 0 resized, 0
+on the ECO layout (29 passed: frozen, equiv, rtl and the goals among them),
+both records equal to the committed `runs/signoff.csv`, and all 14 steps
+passed, every own check on both layouts among them (run record, section The
+clean run). The rebuilt databases and DEF files equal those of the earlier
+builds byte for byte, and their GDS streams record for record with the
+dates left out (`make gds-compare`). `--release` gave **SIGNOFF PASS** on
+both configurations on that same layout, built by an earlier clean run of
+e3c4213: base 29 passed, record among them, which shows the frozen design
+unchanged; ECO 30 passed, record 18 of 18. Release 1.1 (commit 5e96325)
+stays signed off as the previous release. The frozen check counts 14 cells
+added (goal at most 40), 2 removed (the old read-back logic, excepted with its reason), 0 resized, 0
 moved (goal 0) and 47 nets rerouted; placement, pins, pin order and outline
 are unchanged, and the abstract equals release 1.1's.
 
@@ -66,6 +69,12 @@ would pass a netlist far larger than the specification intends. Power and
 static-drop figures rest on the specification's macro power estimate and are
 estimates (`runs/008-macro-power-model.rst`).
 
+Open: 52 of the die's 260 windows, none of them holding an ECO cell or wire,
+were drawn by no DRC run on the ECO layout; the mutants check's three
+survivors (numbers 9, 14 and 101, all in release 1.1 lines) have no better
+test, and were judged unobservable at the ports by reading, not by a proof
+(`runs/013-release-1.0.rst`); the cell-count row above.
+
 Release 1.1 is commit 5e96325 (`runs/015-release-1.1.rst`,
 `runs/016-release-1.1-clock-root.rst`): `make signoff SIGNOFF_FLAGS=--record`
 on a clean checkout gave **SIGNOFF PASS** and passed every own check, and
@@ -76,8 +85,9 @@ on a clean checkout gave **SIGNOFF PASS** and passed every own check, and
 
 Release 1.1 figures are from its release run on commit 5e96325
 (`runs/016-release-1.1-clock-root.rst`), release 1.2 figures from the clean
-run of commit e3c4213: its whole sign-off run and own checks of the ECO
-layout, whose figures equal those of the earlier ECO run at commit 1ab774e
+run of commit d8f8ebf: its whole sign-off run and own checks of the ECO
+layout, whose figures equal those of the earlier ECO runs at commits 1ab774e
+and e3c4213
 (`runs/017-release-1.2-retire-hold-eco.rst`). (e) marks an estimate.
 
 | target | limit | release 1.1 | release 1.2 | state (1.2) |
@@ -122,7 +132,8 @@ every result is rebuilt from the committed files.
 | `make census` | cells and area of the routed netlist by origin (synthesis, repair, hold, tree, ports) and hold chains by the pin they end at |
 | `make views` | hand-off views into `build/views/`; `make views-check` reads them back |
 | `make eco-layout` | the release 1.2 ECO on the routed release 1.1 database: patched copy, its synthesis, patch, placement, scan, route, timing, fill and stream-out into `build/eco/` and the flow's `eco` variant |
-| `make signoff` | synthesis, layout to GDS, views, the whole sign-off run and every own check of release 1.1, then the ECO, its views, its whole sign-off run, its own checks and the abstract comparison; fails unless both sign-off runs say SIGNOFF PASS and every own check passes; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | synthesis, layout to GDS, views, the whole sign-off run and every own check of release 1.1, then the ECO, its views, its whole sign-off run, its own checks, the abstract comparison and the router's DRC report of the ECO route; fails unless both sign-off runs say SIGNOFF PASS and every own check passes; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make gds-compare GDS_FIRST=A GDS_SECOND=B` | two GDS streams compared record by record with their dates left out, for comparing two builds of one layout |
 
 Only `SIGNOFF PASS` from `signoff run signoff/rename_retire.toml` (release
 1.1) and `signoff run signoff/rename_retire_eco.toml` (release 1.2) signs the
