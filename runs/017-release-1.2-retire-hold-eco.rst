@@ -346,6 +346,21 @@ the earlier build's in all 17,756,959 records, the release 1.1 stream in all
 the ECO stream, on a copy with one coordinate byte changed, on a cut file,
 on garbage and on a missing file.
 
+``--release`` on the ECO configuration was then run again on this rebuild
+(``signoff run signoff/rename_retire_eco.toml --release -j 7 --out
+build/signoff/eco-release``)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rename_retire_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+in 3,357 s. The base configuration's release run, started beside it, was
+stopped after 670 s by the out-of-memory killer (both runs together needed
+more than the machine's 47 GB) and was started again alone once the ECO's
+had ended (``signoff run signoff/rename_retire.toml --release -j 8 --out
+build/signoff/base-release``): ``SIGNOFF PASS rename_retire: 29 passed``,
+record 18 of 18 among them, in 2,604 s. So both configurations pass
+``--release`` on the layout that the make call rebuilt.
+
 An earlier clean run, with two own checks failed
 ------------------------------------------------
 
@@ -450,9 +465,6 @@ What failed or went unchecked
   windows they cut, and only seeds that reach undrawn ECO windows were run
   to the end. Every marker of every full draw is given above; screened
   seeds that were stopped checked nothing.
-* ``--release`` ran on the layout built by the clean run of e3c4213, not
-  on the rebuild of d8f8ebf; the two builds' databases and DEF files are
-  equal byte for byte and their GDS streams record for record.
 * The patch script is a generator, not a check: its result rests on the
   sign-off equivalence checks (equiv and rtl both passed). The checks that
   this release added were seen to fail on bad input: the ECO timing gate on

@@ -52,7 +52,9 @@ builds byte for byte, and their GDS streams record for record with the
 dates left out (`make gds-compare`). `--release` gave **SIGNOFF PASS** on
 both configurations on that same layout, built by an earlier clean run of
 e3c4213: base 29 passed, record among them, which shows the frozen design
-unchanged; ECO 30 passed, record 18 of 18. Release 1.1 (commit 5e96325)
+unchanged; ECO 30 passed, record 18 of 18. Both were run again on the
+rebuild of d8f8ebf and passed: base 29 passed, ECO 30 passed, each with its
+record check. Release 1.1 (commit 5e96325)
 stays signed off as the previous release. The frozen check counts 14 cells
 added (goal at most 40), 2 removed (the old read-back logic, excepted with its reason), 0 resized, 0
 moved (goal 0) and 47 nets rerouted; placement, pins, pin order and outline
