@@ -7,9 +7,8 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/views.mk
 include tools/checks.mk
-include eco/eco.mk
 
-SIGNOFF_CONFIG = signoff/rename_retire.toml
+SIGNOFF_CONFIG = signoff/rename_retire_1300.toml
 SIGNOFF_OUT = build/signoff
 MACRO_LIB_COPY = build/macros/fakeregfile_64x64.lib
 # --record renews runs/signoff.csv from a whole run
@@ -51,12 +50,15 @@ views-read-back:
 	$(MAKE) -j4 views-check
 
 # A pending row opens the ir check of an --only run, so its items decide.
-SHIFTED_CONFIG ?= signoff/rename_retire_shifted.toml
+SHIFTED_CONFIG ?= signoff/rename_retire_1300_shifted.toml
 
 ir-shifted: $(MACRO_LIB_COPY)
 	rm -f $(SIGNOFF_OUT)/ir-shifted/report.json
 	signoff run $(SHIFTED_CONFIG) --only ir --out $(SIGNOFF_OUT)/ir-shifted; \
 	  python3 scripts/signoff_items.py $(SIGNOFF_OUT)/ir-shifted/report.json ir
+
+# the bench runs quarter and idle load only chained, so the workloads go in as plusargs
+POWER_RATIO_FLAGS ?= --plusargs
 
 power-ratios: $(MACRO_LIB_COPY)
 
@@ -105,21 +107,19 @@ own-checks: $(MACRO_LIB_COPY)
 	@$(call run_checks,$(OWN_CHECKS))
 
 # Only SIGNOFF PASS counts, because OPEN and PARTIAL also exit with 0.
-SIGNOFF_RUN ?= rename_retire
+SIGNOFF_RUN ?= rename_retire_1300
 
 signoff-run: $(MACRO_LIB_COPY)
 	mkdir -p $(CHECKS_DIR)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_RUN) | tee $(CHECKS_DIR)/signoff.log; \
 	  grep -q '^SIGNOFF PASS' $(CHECKS_DIR)/signoff.log
 
-# release 1.1 as frozen, then the release 1.2 ECO on its routed database
+# synthesis, layout and views from the sources, then sign-off and every own check
 signoff: $(MACRO_LIB_COPY)
 	$(MAKE) synth
 	$(MAKE) pnr-final
 	$(MAKE) views
-	$(MAKE) eco-layout
-	$(MAKE) eco-views
-	@$(call run_checks,signoff-run $(OWN_CHECKS) eco-signoff-run eco-own-checks eco-abstract eco-route-drc)
+	@$(call run_checks,signoff-run $(OWN_CHECKS))
 
 # the last netlist of the layout flow against the RTL
 equiv-final: routed-netlist

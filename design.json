@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.8333,
-      "target_ns": 0.8333
+      "period_ns": 0.7692,
+      "target_ns": 0.7692
     },
     {
       "port": "ring_clk",
@@ -58,8 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=quarter",
-      "+test=idle",
+      "+test=quarter+idle",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=redirect +seed=1",
@@ -68,7 +67,8 @@
       "+test=walk",
       "+test=busy +seed=1",
       "+test=counters +seed=1",
-      "+test=reset +seed=1"
+      "+test=reset +seed=1",
+      "+test=hold+hold_full+hold_walk+hold_exception+hold_reset +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

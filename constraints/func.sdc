@@ -3,7 +3,7 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # clocks
-set core_period 833.3
+set core_period 769.2
 set ring_period 10000.0
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -36,23 +36,23 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 set decode_in [get_ports {dec_valid dec_uop[*]}]
-set_input_delay {*}$core -max 375 $decode_in
+set_input_delay {*}$core -max 346 $decode_in
 set_input_delay {*}$core -min 0 $decode_in
-set_output_delay {*}$core -max 375 [get_ports dec_ready]
+set_output_delay {*}$core -max 346 [get_ports dec_ready]
 set_output_delay {*}$core -min 0 [get_ports dec_ready]
 
 set dispatch_out [get_ports {dis_valid dis_uop[*] dis_row[*]}]
-set_output_delay {*}$core -max 335 $dispatch_out
+set_output_delay {*}$core -max 309 $dispatch_out
 set_output_delay {*}$core -min 0 $dispatch_out
-set_input_delay {*}$core -max 335 [get_ports dis_ready]
+set_input_delay {*}$core -max 309 [get_ports dis_ready]
 set_input_delay {*}$core -min 0 [get_ports dis_ready]
 
 set completion_in [get_ports {exe_*}]
-set_input_delay {*}$core -max 455 $completion_in
+set_input_delay {*}$core -max 420 $completion_in
 set_input_delay {*}$core -min 0 $completion_in
 
 set commit_out [get_ports {cmt_*}]
-set_output_delay {*}$core -max 420 $commit_out
+set_output_delay {*}$core -max 388 $commit_out
 set_output_delay {*}$core -min 0 $commit_out
 
 set core_half [expr {0.5 * $core_period}]

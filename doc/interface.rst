@@ -29,7 +29,7 @@ Clocks and resets
 ============  =========  ========================================================
 port          direction  description
 ============  =========  ========================================================
-core_clk      in         rename, reorder buffer, retire and event counters, 1.2 GHz
+core_clk      in         rename, reorder buffer, retire and event counters, 1.3 GHz
 ring_clk      in         control ring node, 100 MHz, asynchronous to core_clk
 core_rst_n    in         synchronous to core_clk, active low
 ring_rst_n    in         synchronous to ring_clk, active low
@@ -72,16 +72,16 @@ Port timing
 
 Every port is captured by or driven from a register next to its pin, except
 ``dis_ready``, which selects between the output register and its skid buffer
-in the same cycle. Budgets are in percent or picoseconds of the 833.3 ps
-``core_clk`` period, counted from the mean clock arrival at the registers.
+in the same cycle. Budgets are in percent or picoseconds of the 769.2 ps
+``core_clk`` period of release 2.0, counted from the mean clock arrival at the registers.
 
 ================================  =====  ==========  ===========================
 interface                         edge   direction   budget outside the block
 ================================  =====  ==========  ===========================
-decode group (``dec_``)           west   in, ready   375 ps
-renamed group (``dis_``)          east   out, ready  335 ps
-completions, redirect (``exe_``)  south  in          455 ps
-commits (``cmt_``)                south  out         420 ps
+decode group (``dec_``)           west   in, ready   346 ps
+renamed group (``dis_``)          east   out, ready  309 ps
+completions, redirect (``exe_``)  south  in          420 ps
+commits (``cmt_``)                south  out         388 ps
 control ring (``ring_``)          north  in and out  4 ns of 10 ns
 scan (``scan_``)                  north  in and out  4 ns of 10 ns in shift mode
 clocks and resets                 north  in          half the clock period

@@ -10,8 +10,8 @@ finished row per cycle. On a branch redirect or an exception it walks the
 reorder buffer backwards and restores the map. A control ring on its own
 clock reads the event counters and sets the configuration.
 
-The block is one flat level on ASAP7 at 1.2 GHz at the slow corner (SS,
-0.63 V, 100 C). Its ports, formats and the rules at its boundary are in the
+The block is one flat level on ASAP7 at 1.3 GHz at the slow corner (SS,
+0.63 V, 100 C) from release 2.0; releases 1.0 to 1.2 ran at 1.2 GHz. Its ports, formats and the rules at its boundary are in the
 interface description; this page specifies how the block meets them.
 
 Sizing
@@ -39,7 +39,7 @@ Clocks
 ============  ==========  ======================================================
 clock         period      registers
 ============  ==========  ======================================================
-core_clk      833.3 ps    rename, reorder buffer, retire, event counters
+core_clk      769.2 ps    rename, reorder buffer, retire, event counters
 ring_clk      10 ns       ring node and configuration, asynchronous to core_clk
 ============  ==========  ======================================================
 
@@ -60,7 +60,7 @@ only on its own domain. ``core_rst_n`` is registered at its pin and the
 registered copy resets the core registers, so the pin keeps its budget of
 half a cycle and the reset tree has a whole cycle.
 
-The core reset must be at least 64 ``core_clk`` cycles (53 ns) long. One
+The core reset must be at least 64 ``core_clk`` cycles (49.2 ns at 1.3 GHz) long. One
 cycle clears every core register, but a reset must also let a pending ring
 capture finish before the snapshot register can be reloaded. The snapshot
 data register has no reset and is loaded only when a new request is seen.
@@ -68,13 +68,13 @@ After the acknowledge rises, the ring side captures the data within three
 ``ring_clk`` cycles (two synchronizer stages and the capture edge, 30 ns).
 A core reset that starts in that window drops the acknowledge, and when it
 ends the core side may see the still-high request as new and reload the
-register. With 64 cycles (53 ns) of reset, the capture has finished before
+register. With 64 cycles (49.2 ns) of reset, the capture has finished before
 that reload. The request synchronizer's two stages (2 cycles) are covered as
 well.
 
 The ring reset must be at least 4 ``ring_clk`` cycles (40 ns). It clears the
 ring registers in one cycle; the core side needs three ``core_clk`` cycles
-(2.5 ns) to see the request fall, and the ring side's acknowledge
+(2.3 ns) to see the request fall, and the ring side's acknowledge
 synchronizer two ``ring_clk`` cycles to follow the core.
 
 Every clock gate's enable includes its domain's reset (``enable |

@@ -89,6 +89,8 @@ module rename_retire #(
   logic         rename_hold;
   logic         rename_hold_core;
   logic         count_enable;
+  logic         retire_hold;
+  logic         retire_hold_core;
   logic         snapshot_request;
   logic [2:0]   snapshot_counter;
   logic         snapshot_acknowledge;
@@ -150,6 +152,7 @@ module rename_retire #(
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .scan_en            (scan_en),
+    .retire_hold        (retire_hold_core),
     .exe_cpl_valid      (exe_cpl_valid),
     .exe_cpl_rob        (exe_cpl_rob),
     .exe_cpl_dst_valid  (exe_cpl_dst_valid),
@@ -210,6 +213,7 @@ module rename_retire #(
     .ring_out_data        (ring_out_data),
     .rename_hold          (rename_hold),
     .count_enable         (count_enable),
+    .retire_hold          (retire_hold),
     .snapshot_request     (snapshot_request),
     .snapshot_counter     (snapshot_counter),
     .snapshot_acknowledge (snapshot_acknowledge),
@@ -221,6 +225,13 @@ module rename_retire #(
     .rst_n (core_reset_n),
     .d     (rename_hold),
     .q     (rename_hold_core)
+  );
+
+  synchronizer u_retire_hold_sync (
+    .clk   (core_clk),
+    .rst_n (core_reset_n),
+    .d     (retire_hold),
+    .q     (retire_hold_core)
   );
 
   event_counters u_counters (

@@ -13,6 +13,7 @@ module retire_control #(
   input  logic [6:0]    tail,
   input  logic          alloc,
   input  logic          walk_block,
+  input  logic          retire_hold,
 
   input  logic [7:0]    read_dst_valid,
   input  logic [71:0]   read_old_tag,
@@ -112,7 +113,7 @@ module retire_control #(
   assign a_exception = a_behind[7];
   assign a_commit = a_live & ~a_behind;
   assign a_allocated = read_pointer != tail;
-  assign hold = walk_block | cmt_exception;
+  assign hold = walk_block | cmt_exception | retire_hold;
   assign flush = c_valid & c_exception;
   assign a_ready = read_issued & a_allocated & row_ready[read_pointer[5:0]] & !hold & !flush;
 

@@ -4,6 +4,7 @@ module retire_unit #(
   input  logic          core_clk,
   input  logic          core_rst_n,
   input  logic          scan_en,
+  input  logic          retire_hold,
 
   input  logic          alloc,
   input  logic [7:0]    alloc_slot_valid,
@@ -227,6 +228,7 @@ module retire_unit #(
     .tail               (tail),
     .alloc              (alloc),
     .walk_block         (walk_block),
+    .retire_hold        (retire_hold),
     .read_dst_valid     (read_dst_valid),
     .read_old_tag       (read_old_tag),
     .read_class         (read_class),

@@ -12,6 +12,7 @@ module ring_node (
   output logic [31:0] ring_out_data,
   output logic        rename_hold,
   output logic        count_enable,
+  output logic        retire_hold,
   output logic        snapshot_request,
   output logic [2:0]  snapshot_counter,
   input  logic        snapshot_acknowledge,
@@ -68,9 +69,11 @@ module ring_node (
     if (!ring_rst_n) begin
       rename_hold <= 1'b0;
       count_enable <= 1'b1;
+      retire_hold <= 1'b0;
     end else if (control_write) begin
       rename_hold <= word_data[0];
       count_enable <= word_data[1];
+      retire_hold <= word_data[2];
     end
   end
 
@@ -141,7 +144,7 @@ module ring_node (
 
   always_comb begin
     case (word_address[3:0])
-      4'd0: read_data = {30'd0, count_enable, rename_hold};
+      4'd0: read_data = {29'd0, retire_hold, count_enable, rename_hold};
       4'd1: read_data = {snapshot_done, snapshot_pending, 27'd0, snapshot_counter};
       4'd2: read_data = snapshot_data;
       default: read_data = 32'd0;

@@ -30,13 +30,8 @@ verdict() {
 }
 
 function_checks() {
-  make macro-lib && signoff run signoff/rename_retire.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+  make macro-lib && signoff run signoff/rename_retire_1300.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
   verdict build/ci/function.log
-}
-
-eco_bench() {
-  make eco-source && signoff run signoff/rename_retire_eco.toml --only design,bench --out build/signoff/ci-eco-bench
-  verdict build/ci/eco-bench.log
 }
 
 early_checks() {
@@ -45,7 +40,6 @@ early_checks() {
 }
 
 step function function_checks
-step eco-bench eco_bench
 step synthesis make synth
 step netlist python3 scripts/netlist_stats.py build/synth/rename_retire.v --min-gated 92 --max-slvt 25
 step layout make pnr-route

@@ -47,7 +47,7 @@ def run_power(config, folder, name, workload, timeout_s):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--config", default="signoff/rename_retire.toml")
+    parser.add_argument("--config", default="signoff/rename_retire_1300.toml")
     parser.add_argument("--out", default="build/signoff")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
     parser.add_argument("--reuse", action="store_true", help="read the report of an earlier run where there is one")

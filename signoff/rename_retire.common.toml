@@ -1,4 +1,4 @@
-# the configuration that both bump arrays and both releases share
+# the configuration that both bump arrays share
 
 [vars]
 workload = "test=workload"

@@ -25,6 +25,10 @@ package rename_model_pkg;
   localparam int FREE_LIST_STALLS = 6;
   localparam int ROB_FULL_STALLS = 7;
 
+  localparam int HOLD_OFF = 0;
+  localparam int HOLD_ON = 1;
+  localparam int HOLD_UNKNOWN = 2;
+
   typedef struct {
     bit        valid;
     bit        src1_valid;
@@ -87,6 +91,13 @@ package rename_model_pkg;
     bit [20:0] exception_pc;
   } commit_fields_t;
 
+  // from some cycle in [first, last] on, retire may start a row (value 0) or may not (value 1)
+  typedef struct {
+    bit     value;
+    longint first;
+    longint last;
+  } hold_change_t;
+
   function automatic decoded_slot_t decode_slot(bit [63:0] bits);
     decoded_slot_t slot;
     slot.valid = bits[0];
@@ -104,6 +115,78 @@ package rename_model_pkg;
   function automatic string index_name(int index);
     return $sformatf("(row %0d, slot %0d)", index / SLOTS, index % SLOTS);
   endfunction
+
+  // retire_hold as retire sees it, by the cycle in which a row would start to retire
+  class retire_hold_view;
+
+    bit           settled;
+    hold_change_t changes [$];
+    longint       last_blocked;
+
+    function new();
+      settled = 0;
+      last_blocked = -100;
+    endfunction
+
+    // The CONTROL bit changed in cycle changed, and retire sees the change within three cycles. A row that is
+    // ready in the first cycle in which retire sees the bit clear still waits, so a clear frees one cycle later.
+    function void control_changed(bit value, longint changed);
+      hold_change_t change;
+      change.value = value;
+      change.first = value ? changed + 1 : changed + 2;
+      change.last = value ? changed + 3 : changed + 4;
+      changes.push_back(change);
+    endfunction
+
+    function int state(longint start);
+      int result = settled;
+      foreach (changes[i]) begin
+        if (start >= changes[i].last) begin
+          result = changes[i].value;
+        end else if (start >= changes[i].first && result != changes[i].value) begin
+          result = HOLD_UNKNOWN;
+        end
+      end
+      return result;
+    endfunction
+
+    // once a cycle, with the start cycle of a row that would commit in this cycle
+    function int step(longint start);
+      int result;
+      while (changes.size() > 0 && changes[0].last <= start) begin
+        settled = changes[0].value;
+        void'(changes.pop_front());
+      end
+      result = state(start);
+      if (result != HOLD_OFF) begin
+        last_blocked = start;
+      end
+      return result;
+    endfunction
+
+    // a row that started in cycle start has committed or reported, so retire did not see the hold then
+    function void started(longint start);
+      foreach (changes[i]) begin
+        if (start >= changes[i].first && start < changes[i].last) begin
+          if (changes[i].value) begin
+            changes[i].first = start + 1;
+          end else begin
+            changes[i].last = start;
+          end
+        end
+      end
+    endfunction
+
+    function string window_text();
+      string text = "";
+      foreach (changes[i]) begin
+        text = {text, $sformatf(" %s from a start in [%0d, %0d]", changes[i].value ? "held" : "free", changes[i].first,
+                                changes[i].last)};
+      end
+      return text == "" ? (settled ? " held" : " free") : text;
+    endfunction
+
+  endclass
 
   class rename_model;
 
@@ -631,7 +714,8 @@ package rename_model_pkg;
 
     function string check_commit(longint cycle, bit [7:0] valid, bit [5:0] row, bit [31:0] uop_class,
                                  bit [47:0] lq, bit [47:0] sq, bit [39:0] branch, bit [7:0] redirect,
-                                 bit exception, bit [8:0] exception_rob, bit [20:0] exception_pc, int slack);
+                                 bit exception, bit [8:0] exception_rob, bit [20:0] exception_pc, int slack,
+                                 int hold_state, longint hold_last_blocked);
       bit [7:0] slots;
       int       excepting;
       longint   earliest;
@@ -650,12 +734,15 @@ package rename_model_pkg;
           return $sformatf("no commit and no exception report: %s (%s)", commit_difference(held_commit, seen),
                            held_source(held_commit_cycle));
         end
-        if (ready) begin
+        if (ready && hold_state == HOLD_OFF) begin
           deadline = earliest > last_commit_cycle + 1 + rows_passed ? earliest : last_commit_cycle + 1 + rows_passed;
           if (retire_hold_until + 6 > deadline) begin
             deadline = retire_hold_until + 6;
           end
           deadline += slack;
+          if (hold_last_blocked + 4 + rows_passed > deadline) begin
+            deadline = hold_last_blocked + 4 + rows_passed;
+          end
           if (cycle > deadline) begin
             return $sformatf("row %0d is ready (cmt_valid %b%s from cycle %0d) and has not committed by cycle %0d",
                              head_row, slots, excepting >= 0 ? $sformatf(", exception in slot %0d", excepting) : "",
@@ -665,6 +752,10 @@ package rename_model_pkg;
         return "";
       end
 
+      if (hold_state == HOLD_ON) begin
+        return $sformatf("row %0d commits (cmt_valid %b, cmt_exception %0d), but retire_hold is seen, so no row may start in cycle %0d",
+                         row, valid, exception, cycle - 3);
+      end
       if (rows_used == 0) begin
         return $sformatf("commit of row %0d (cmt_valid %b) with no live entry in the model", row, valid);
       end

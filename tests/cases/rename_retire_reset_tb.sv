@@ -13,7 +13,7 @@ module rename_retire_reset_tb;
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
 
-  always #0.417 core_clk = !core_clk;
+  always #0.3846 core_clk = !core_clk;
   always #5.0 ring_clk = !ring_clk;
 
   // idle inputs

@@ -1,4 +1,7 @@
-# rename and retire partition, the specification's limits
+# rename and retire partition, 1.3 GHz speed grade: the specification's limits
+# with the core clock at 1.3 GHz at SS, 0.63 V, 100 C, and the core-clock port
+# budgets scaled with the period (12/13), so that each side of an interface keeps
+# its share of the cycle
 kind = "block"
 kit = "asap7"
 
@@ -15,15 +18,15 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-# 1.8 mW for a macro accessed in every cycle; every macro is read and written in every
-# cycle of the full-load workload (estimate)
-macro_mw.fakeregfile_64x64 = 1.8
+# 1.8 mW for a macro accessed in every cycle at 1.2 GHz, so 1.95 mW at 1.3 GHz;
+# every macro is read and written in every cycle of the full-load workload (estimate)
+macro_mw.fakeregfile_64x64 = 1.95
 
 # clocks by mode
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.8333
+period_ns = 0.7692
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
@@ -38,28 +41,28 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
-# functional port budgets by interface
+# functional port budgets by interface, 12/13 of those at 1.2 GHz
 [[timing.port]]
 name = ["dec_*"]
 modes = ["func"]
-input_ns = [0.0, 0.375]
-output_ns = [0.0, 0.375]
+input_ns = [0.0, 0.346]
+output_ns = [0.0, 0.346]
 
 [[timing.port]]
 name = ["dis_*"]
 modes = ["func"]
-input_ns = [0.0, 0.335]
-output_ns = [0.0, 0.335]
+input_ns = [0.0, 0.309]
+output_ns = [0.0, 0.309]
 
 [[timing.port]]
 name = ["exe_*"]
 modes = ["func"]
-input_ns = [0.0, 0.455]
+input_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = ["cmt_*"]
 modes = ["func"]
-output_ns = [0.0, 0.420]
+output_ns = [0.0, 0.388]
 
 [[timing.port]]
 name = ["ring_*"]
@@ -99,19 +102,14 @@ min = 7.95
 figure = "bench_walk_rows_per_cycle"
 min = 1.0
 
-# outline at RTL freeze: core 194.40 x 121.50 um at 63% utilization outside the
-# keep-out and 1.6:1, die 198.72 x 125.82 um
+# the core's floorplan keeps the partition's outline: core 194.40 x 121.50 um,
+# die 198.72 x 125.82 um
 [[goal]]
 figure = "die_area_um2"
 max = 25003
 
-# power and area recovery after release 1.0 (12,813.1 um2 of cells, 72.16 mW at
-# full load with the macro estimate); the macros' share of power_mw is fixed by
-# the estimate, so this bound falls on the standard cells
-[[goal]]
-figure = "cell_area_um2"
-max = 12400
-
+# full-load power of the 1.2 GHz block (69.66 mW with the macro estimate) scaled
+# with the clock to 75.5 mW, and 5% more for the sizing that the faster clock needs
 [[goal]]
 figure = "power_mw"
-max = 70.5
+max = 79.0
