@@ -47,7 +47,7 @@ $(ROUTED_NETLIST): $(ROUTED_DB) scripts/write_netlist.tcl
 routed-netlist: $(ROUTED_NETLIST)
 
 # reset from an unknown state
-# The bench releases the core reset at 53.4 ns and the ring reset at 40 ns.
+# The bench releases the core reset at 49.6 ns and the ring reset at 40 ns.
 # The activity from 60 ns on gives the time that each net spends unknown,
 # which shows registers that the reset left unknown.
 RESET_BENCH = tests/cases/rename_retire_reset_tb.sv
