@@ -266,18 +266,104 @@ M6 there. Signals route on M2 to M7, and M8 and M9 carry power only.
 Clock tree
 ----------
 
-The tree is built with a skew bound of 30 ps from BUFx12 buffers, with clock
-wires estimated on M5. Each register-file clock pin has a clock gate of its
-own in the RTL, enabled by the macro's registered read or write enable, so a
-macro is clocked only in a cycle in which it is read or written. These gates
-are taken off the clock before the tree is built, because the tree builder
-would give the macros a tree of their own. After it, each gate is hung from
-the tree net, at the level of the tree that brings its macro clock nearest
-50 ps ahead of the mean register arrival, which would cover the macros'
-50 ps hold on their inputs. The levels are coarse, so some macro clocks come
-later than that, and hold repair covers their inputs. The constraints are then read again with the tree
-built and timing is repaired, with the kit's delay cells allowed for hold
-repair only.
+The tree is built with a skew bound of 30 ps from BUFx4f to BUFx12 buffers,
+with clock wires estimated on M5 and a slew aim of 65 ps at SS. Each
+register-file clock pin has a clock gate of its own in the RTL, enabled by
+the macro's registered read or write enable, so a macro is clocked only in a
+cycle in which it is read or written. These gates are taken off the clock
+before the tree is built, because the tree builder would give the macros a
+tree of their own. After it, each gate is hung from the tree net, at the
+level of the tree that brings its macro clock nearest 50 ps ahead of the mean
+register arrival, which would cover the macros' 50 ps hold on their inputs.
+The levels are coarse, so some macro clocks come later than that, and hold
+repair covers their inputs.
+
+The gates hung in this way load the nets that take them. The driving buffer
+of each such net is then sized up (BUFx12, BUFx16f, BUFx24) until the net
+meets the slew aim again, and the mean register arrival is taken afresh. The
+clock gates of the decode and completion input registers are then hung at
+the level that brings their registers nearest that mean, because the port
+budgets count from it. The constraints are read again with the tree built
+and timing is repaired, with the kit's delay cells allowed for hold repair
+only.
+
+Timing at 1.3 GHz
+-----------------
+
+Release 2.0 runs ``core_clk`` at 769.2 ps, 64.1 ps less than release 1.2.
+The core-clock port budgets scale with the period, so each port path keeps
+its share of the cycle, and every register path loses 64.1 ps. Release 1.2
+closed at 833.3 ps with 41.0 ps of setup slack at sign-off, so without
+change the paths within 64 ps of critical would fail.
+
+The first trial took the release 1.2 RTL with the retire hold, its
+constraints at 769.2 ps and its layout scripts unchanged. Its worst paths
+after routing, by class, at SS with the flow's extraction, 5% derates and
+25 ps of uncertainty:
+
+=====================  ========  ========================================  ==============================================
+class                  worst     path                                      closed by
+=====================  ========  ========================================  ==============================================
+clock-gate enables     -48.8 ps  ``dec_valid`` to the decode skid and      clock tree (root drive) and RTL (a gate for
+from ports                       input register gates; ``exe_cpl_valid``   each decode slot)
+                                 to the completion port gates (-32.7 ps)
+decode input           -13.4 ps  ``dec_valid`` through the bus mask to     clock tree (input registers at the new mean)
+                                 the input register
+func-mode scan input   -11.6 ps  ``scan_in[8]`` to its first flop         placement and repair once the tree is right
+map-table loop         -1.7 ps   map entry to a rename record              sizing
+completion input       -1.4 ps   ``exe_redirect_valid`` to its register    sizing
+walk loop, busy-table  met       walk restore to the map table;            sizing (-8.5 and -22.3 ps before repair)
+read, completion                 completion tag to the busy bits of R2
+fan-out, macro reads,            and R3
+dispatch and commit
+outputs
+=====================  ========  ========================================  ==============================================
+
+Two causes lay behind the failing ports, neither of them in the logic. The
+16 rename-record macro gates had been hung on the root net, whose slew rose
+to 153 ps. Every buffer below it slowed, and the mean register arrival, from
+which the port budgets count, moved from 292 ps to about 394 ps after the
+input-register gates had already been placed for the earlier figure. The
+clock gate of an input register checks its enable at its own clock pin, and
+a gate that drives 512 registers sits about 190 ps of tree ahead of them, at
+the top of the tree, with a setup time of 61 to 66 ps under the slow root
+edge.
+
+The plan for each class is therefore:
+
+Clock-gate enables from ports
+  Tree drivers sized for the gates that hang from them, and the mean taken
+  again before the input-register gates are placed (flow). The decode input
+  and skid registers get a gate for each 64-bit slot, in place of one for all
+  512 registers (RTL), so that each gate drives a short tree and its clock pin
+  sits close to its registers' arrival. The enable is the same for all eight,
+  so the function, the pipeline and every latency stay. Deciding figure: the
+  second trial, with the tree fix alone, left ``dec_valid`` to the skid gate
+  at -2.4 ps, with the decode gates still at the root; the third, with the
+  slot gates, met every port-to-gate path with over 60 ps.
+
+Decode input
+  The input registers are clocked at the mean arrival, so the 346 ps budget
+  leaves 423 ps less uncertainty for the pin buffer, the bus mask and the
+  input multiplexer. Placement keeps them at the west pins. Deciding figure:
+  +32.9 ps in the third trial.
+
+Map-table loop, walk loop and busy-table reads
+  Sizing and threshold voltage. These paths run from the decode register
+  through the bypass compares into the map table, from the walk's restore
+  registers into the map table, and from the completion registers into the
+  busy bits of R2 and R3. They met in every trial once repaired, with
+  +20.7, +31.7 and +16.9 ps in the third. No useful skew is applied: the
+  loops begin and end in the same registers, so skew would only move the
+  slack around the loop.
+
+Completion fan-out, macro reads, dispatch and commit outputs
+  Placement and sizing, as in release 1.2. +52.5, over 60, +26.2 and
+  +41.6 ps in the third trial.
+
+SLVT stays well under its cap of 25% of cells (9.12% in release 1.2), so
+threshold voltage is left to the repair, which swaps cells on failing paths
+only.
 
 Power grid
 ----------

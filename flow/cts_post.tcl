@@ -118,6 +118,41 @@ dict for {gate choice} $best {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# tree nets that took gates
+# A gate hung on a tree net loads that net beyond the tree's slew aim, and
+# a slow edge there slows every branch below it and the gates' own setup.
+# The driving buffer of each such net is sized up until the net meets the
+# aim again.
+proc size_tree_drivers {nets} {
+  set aim 65.0
+  set masters {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  foreach net [lsort -unique $nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set pin [get_pins [$buffer getName]/Y]
+    set before [get_property $pin slew_max_rise]
+    if {$before <= $aim} {
+      continue
+    }
+    foreach master $masters {
+      replace_cell [get_cells [$buffer getName]] $master
+      estimate_parasitics -placement
+      if {[get_property $pin slew_max_rise] <= $aim} {
+        break
+      }
+    }
+    puts [format "cts: %s sized to %s for %s, slew %.1f -> %.1f ps" [$buffer getName] $master [$net getName] \
+      $before [get_property $pin slew_max_rise]]
+  }
+}
+size_tree_drivers [lmap choice [dict values $best] {lindex $choice 0}]
+detailed_placement
+estimate_parasitics -placement
+
 set macro_arrivals [lmap entry $gates {get_property [lindex $entry 1] arrival_max_rise}]
 puts [format "cts: %d macro clock pins clocked through gates of their own, arrivals %.1f to %.1f ps, tree levels %s" \
   [llength $gates] [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] \
@@ -129,7 +164,15 @@ puts [format "cts: %d macro clock pins clocked through gates of their own, arriv
 # whose subtrees end after the mean, so every short input path needed hold
 # cells. Each gate of such registers is hung one or two tree levels higher
 # where that brings its registers nearer the mean.
-set input_target $mean_arrival
+# The mean is taken again, since the macro gates and the sizing above move it.
+set register_arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin is_register_clock]} {
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set input_target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+puts [format "cts: mean register clock arrival %.1f ps after the macro gates" $input_target]
 set input_registers [dict create]
 foreach pin [get_fanout -from [get_ports {dec_uop* dec_valid exe_*}] -endpoints_only -flat] {
   set instance [$pin instance]
@@ -158,6 +201,7 @@ dict for {name clock_pin} $input_registers {
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }
+set input_nets {}
 dict for {gate_name pins} $input_gates {
   set gate [$block findInst $gate_name]
   set clock_iterm [$gate findITerm CLK]
@@ -184,9 +228,13 @@ dict for {gate_name pins} $input_gates {
   }
   $clock_iterm disconnect
   $clock_iterm connect $best_net
+  lappend input_nets $best_net
   puts [format "cts: %s with %d input registers at %.1f ps (target %.1f), on %s" $gate_name [llength $pins] \
     $best_arrival $input_target [$best_net getName]]
 }
+estimate_parasitics -placement
+size_tree_drivers $input_nets
+detailed_placement
 estimate_parasitics -placement
 
 # scan chains along the leaf clocks

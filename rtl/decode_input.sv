@@ -23,8 +23,6 @@ module decode_input (
   logic         accept;
   logic         main_load;
   logic         skid_load;
-  logic         main_gated_clk;
-  logic         skid_gated_clk;
 
   // The bus is held at zero while no group is offered, so the register
   // inputs and their hold buffers stay still when the decoder is idle.
@@ -58,28 +56,35 @@ module decode_input (
     end
   end
 
-  // input register
-  clock_gate u_main_gate (
-    .clk         (clk),
-    .enable      (main_load | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (main_gated_clk)
-  );
+  // input register and skid buffer, gated by slot
+  // The enables come from dec_valid at the pin. A gate for each slot drives
+  // 64 registers with a short tree behind it, so its clock pin sits close
+  // to the registers' arrival and the enable keeps most of the cycle.
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    logic main_gated_clk;
+    logic skid_gated_clk;
 
-  always_ff @(posedge main_gated_clk) begin
-    main_uop <= skid_valid ? skid_uop : offered_uop;
-  end
+    clock_gate u_main_gate (
+      .clk         (clk),
+      .enable      (main_load | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (main_gated_clk)
+    );
 
-  // skid buffer
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (skid_gated_clk)
-  );
+    always_ff @(posedge main_gated_clk) begin
+      main_uop[64*s +: 64] <= skid_valid ? skid_uop[64*s +: 64] : offered_uop[64*s +: 64];
+    end
 
-  always_ff @(posedge skid_gated_clk) begin
-    skid_uop <= offered_uop;
+    clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (skid_gated_clk)
+    );
+
+    always_ff @(posedge skid_gated_clk) begin
+      skid_uop[64*s +: 64] <= offered_uop[64*s +: 64];
+    end
   end
 
   // clear fields whose valid bit is low
