@@ -1,5 +1,5 @@
 PNR_CONFIG := $(abspath flow/config.mk)
-PNR_WORK := $(abspath build/pnr)
+PNR_WORK ?= $(abspath build/pnr)
 PNR_RESULTS := $(PNR_WORK)/results/asap7/rename_retire/base
 PNR_NETLIST ?= $(abspath build/synth/rename_retire.v)
 PNR_SDC ?= $(abspath constraints/func.sdc)
@@ -113,3 +113,21 @@ flow-gate:
 	  --drc $(PNR_WORK)/reports/asap7/rename_retire/base/5_route_drc.rpt
 
 .PHONY: flow-gate
+
+# failing and near ends of a stage by path class, at the slow corner
+PATHS_STAGE ?= 5_route
+PATHS_SLACK_MAX ?= 0
+PATHS_DIR = $(PNR_WORK)/paths
+PATHS_RULES = $(if $(filter 5_% 6_%,$(PATHS_STAGE)),$(PNR_PLATFORM)/rcx_patterns.rules)
+
+paths:
+	mkdir -p $(PATHS_DIR)
+	PATHS_LIBS="$(PNR_SLOW_LIBS)" PATHS_DB=$(PNR_RESULTS)/$(PATHS_STAGE).odb PATHS_RC=flow/rc.tcl PATHS_SDC=$(PNR_SDC) \
+	  PATHS_RULES=$(PATHS_RULES) PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) PATHS_COUNT=20000 \
+	  PATHS_OUT=$(PATHS_DIR)/$(PATHS_STAGE).tsv PLATFORM_DIR=$(PNR_PLATFORM) \
+	  $(PNR_EXE) -threads 4 -exit scripts/path_ends.tcl > $(PATHS_DIR)/$(PATHS_STAGE).log 2>&1 \
+	  || { tail -20 $(PATHS_DIR)/$(PATHS_STAGE).log; exit 1; }
+	grep '^PATHS' $(PATHS_DIR)/$(PATHS_STAGE).log
+	python3 scripts/path_classes.py $(PATHS_DIR)/$(PATHS_STAGE).tsv
+
+.PHONY: paths
