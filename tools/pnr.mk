@@ -4,9 +4,17 @@ PNR_RESULTS := $(PNR_WORK)/results/asap7/rename_retire/base
 PNR_NETLIST ?= $(abspath build/synth/rename_retire.v)
 PNR_SDC ?= $(abspath constraints/func.sdc)
 PNR_EXE := /usr/local/bin/laypnr
+PNR_PROCS := $(abspath tools/layout_procs.tcl)
+
+# The tree builder aims at the libraries' 33 ps slew at the registers, which
+# held a leaf to about a dozen registers behind a BUFx12. Sign-off allows
+# 60 ps at TT. With 65 ps at SS (about 35 ps at TT) a leaf or a clock gate
+# drives about twice as many, and the smaller buffers serve the leaves.
+PNR_CTS_ARGS = -max_skew 30 -max_slew 65
 
 PNR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(PNR_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
+	PROJECT_TOOL_PROCS=$(PNR_PROCS) CTS_TOOL_ARGS='$(PNR_CTS_ARGS)' \
 	-o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
 PNR_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -46,8 +54,9 @@ $(PNR_WORK)/floorplan.mk: $(PNR_NETLIST) flow/floorplan.py
 PNR_HOOKS = 2_1_floorplan:flow/floorplan.tcl,flow/scan.tcl,flow/rc.tcl \
 	2_3_floorplan_tapcell:flow/tapcell.tcl 2_4_floorplan_pdn:flow/pdn.tcl \
 	3_1_place_gp_skip_io:flow/scan_stitch.tcl 3_2_place_iop:flow/pins.tcl \
-	4_1_cts:flow/cts_pre.tcl,flow/cts_post.tcl,flow/scan.tcl 5_1_grt:flow/global_route.tcl,flow/port_buffers.tcl,flow/post_global_route.tcl \
-	5_2_route:flow/post_detail_route.tcl
+	4_1_cts:flow/cts_pre.tcl,flow/cts_post.tcl,flow/scan.tcl,tools/layout_procs.tcl \
+	5_1_grt:flow/global_route.tcl,flow/port_buffers.tcl,flow/post_global_route.tcl,tools/layout_procs.tcl \
+	5_2_route:flow/post_detail_route.tcl,tools/layout_procs.tcl
 
 define PNR_HOOK_RULE
 $(PNR_WORK)/stamps/$(1): $(subst $(comma), ,$(2))
@@ -92,7 +101,7 @@ PNR_CLOCK_RULES ?=
 
 pnr-clock:
 	REPORT_LIBS="$(PNR_SLOW_LIBS)" REPORT_DB=$(PNR_RESULTS)/$(PNR_CLOCK_STAGE).odb REPORT_SDC=$(PNR_SDC) REPORT_RULES=$(PNR_CLOCK_RULES) \
-	  REPORT_RC=flow/rc.tcl PLATFORM_DIR=$(PNR_PLATFORM) \
+	  REPORT_SPEF=$(PNR_WORK)/clock_report.spef REPORT_RC=flow/rc.tcl PLATFORM_DIR=$(PNR_PLATFORM) \
 	  $(PNR_EXE) -exit scripts/clock_report.tcl | tee $(PNR_WORK)/clock_report.txt
 
 pnr-image: $(PNR_RESULTS)/$(PNR_STAGE).def
@@ -104,7 +113,7 @@ PNR_FAST_LIBS = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcar
 	$(PNR_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
 GATE_STAGE ?= 5_route
 GATE_ENV = GATE_DB=$(PNR_RESULTS)/$(GATE_STAGE).odb GATE_SDC=$(PNR_SDC) GATE_RC=flow/rc.tcl \
-	GATE_RULES=$(PNR_PLATFORM)/rcx_patterns.rules PLATFORM_DIR=$(PNR_PLATFORM)
+	GATE_RULES=$(PNR_PLATFORM)/rcx_patterns.rules PLATFORM_DIR=$(PNR_PLATFORM) PROJECT_TOOL_PROCS=$(PNR_PROCS)
 
 flow-gate:
 	GATE_LIBS="$(PNR_SLOW_LIBS)" $(GATE_ENV) $(PNR_EXE) -threads 4 -exit scripts/flow_gate.tcl > $(PNR_WORK)/gate_slow.log 2>&1
@@ -124,7 +133,7 @@ paths:
 	mkdir -p $(PATHS_DIR)
 	PATHS_LIBS="$(PNR_SLOW_LIBS)" PATHS_DB=$(PNR_RESULTS)/$(PATHS_STAGE).odb PATHS_RC=flow/rc.tcl PATHS_SDC=$(PNR_SDC) \
 	  PATHS_RULES=$(PATHS_RULES) PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) PATHS_COUNT=20000 \
-	  PATHS_OUT=$(PATHS_DIR)/$(PATHS_STAGE).tsv PLATFORM_DIR=$(PNR_PLATFORM) \
+	  PATHS_OUT=$(PATHS_DIR)/$(PATHS_STAGE).tsv PLATFORM_DIR=$(PNR_PLATFORM) PROJECT_TOOL_PROCS=$(PNR_PROCS) \
 	  $(PNR_EXE) -threads 4 -exit scripts/path_ends.tcl > $(PATHS_DIR)/$(PATHS_STAGE).log 2>&1 \
 	  || { tail -20 $(PATHS_DIR)/$(PATHS_STAGE).log; exit 1; }
 	grep '^PATHS' $(PATHS_DIR)/$(PATHS_STAGE).log
