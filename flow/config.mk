@@ -55,11 +55,9 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # clock tree
-# The tree builder aims at the libraries' 33 ps slew at the registers, which
-# held a leaf to about a dozen registers behind a BUFx12. Sign-off allows
-# 60 ps at TT. With 65 ps at SS (about 35 ps at TT) a leaf or a clock gate
-# drives about twice as many, and the smaller buffers serve the leaves.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 65 -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The tree builder's own slew and skew aims come from the layout tool's make
+# include as CTS_TOOL_ARGS.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl

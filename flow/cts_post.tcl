@@ -248,7 +248,8 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells HB*]
-repair_timing_helper -hold_missed_only
+source $::env(PROJECT_TOOL_PROCS)
+repair_timing_missed_hold_only
 set_dont_use [get_lib_cells HB*]
 detailed_placement
 check_placement -verbose

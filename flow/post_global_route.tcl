@@ -14,7 +14,8 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
-repair_timing_helper -hold_missed_only
+source $::env(PROJECT_TOOL_PROCS)
+repair_timing_missed_hold_only
 
 # Power recovery and the repairs can take a port buffer off again.
 source $::env(FLOW_DIR)/port_buffers.tcl

@@ -12,9 +12,12 @@ if {[file extension $::env(REPORT_DB)] eq ".def"} {
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 source $::env(REPORT_RC)
-# a routed layout is timed on its extracted wires
+# A routed layout is timed on its extracted wires. They are written out and
+# read back, because some timers see an extraction only through SPEF.
 if {[info exists ::env(REPORT_RULES)] && $::env(REPORT_RULES) ne ""} {
   extract_parasitics -ext_model_file $::env(REPORT_RULES)
+  write_spef $::env(REPORT_SPEF)
+  read_spef $::env(REPORT_SPEF)
 } else {
   estimate_parasitics -placement
 }

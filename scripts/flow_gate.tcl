@@ -7,8 +7,9 @@ read_db $::env(GATE_DB)
 # which the constraints find from the timing at hand, so they are read once
 # the wires are extracted, as in sign-off.
 source $::env(GATE_RC)
-set_extraction_rules_file $::env(GATE_RULES)
-extract_parasitics -for_timing -ext_model_file $::env(GATE_RULES)
+source $::env(PROJECT_TOOL_PROCS)
+use_extraction_rules $::env(GATE_RULES)
+extract_for_timing $::env(GATE_RULES)
 set ::clock_tree_built 1
 puts "GATE sdc begin"
 read_sdc $::env(GATE_SDC)

@@ -6,7 +6,8 @@ source $::env(PATHS_RC)
 
 # routed stages on extracted wires, earlier ones on placement estimates
 if {[info exists ::env(PATHS_RULES)] && $::env(PATHS_RULES) ne ""} {
-  extract_parasitics -for_timing -ext_model_file $::env(PATHS_RULES)
+  source $::env(PROJECT_TOOL_PROCS)
+  extract_for_timing $::env(PATHS_RULES)
 } else {
   estimate_parasitics -placement
 }
