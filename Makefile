@@ -43,11 +43,17 @@ check-floorplan:
 
 # own checks that the sign-off command does not make
 QUICK_CHECKS = netlist-synth netlist-routed utilization scan-sim reset-sim reset-sim-netlist
-OWN_CHECKS = $(QUICK_CHECKS) views-read-back ir-shifted power-ratios
+OWN_CHECKS = $(QUICK_CHECKS) views-read-back abstract ir-shifted power-ratios
 
 # the eight read-back sessions of the views, four at a time
 views-read-back:
 	$(MAKE) -j4 views-check
+
+# Outline and pins stay those of release 1.2, whose abstract the table holds.
+ABSTRACT_REFERENCE = tests/cases/abstract_release_1.2.tsv
+
+abstract: $(VIEW_DIR)/rename_retire.lef
+	python3 scripts/compare_abstracts.py $(ABSTRACT_REFERENCE) $<
 
 # A pending row opens the ir check of an --only run, so its items decide.
 SHIFTED_CONFIG ?= signoff/rename_retire_1300_shifted.toml
@@ -135,4 +141,4 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: census macro-lib help bench function layout route gds early check-floorplan checks own-checks ir-shifted \
-	netlist-synth netlist-routed utilization views-read-back signoff-run equiv-final signoff gds-compare ci
+	netlist-synth netlist-routed utilization views-read-back abstract signoff-run equiv-final signoff gds-compare ci

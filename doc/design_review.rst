@@ -315,3 +315,65 @@ bench run that is to cover it.
        terms that stop stage A, with the RTL change. The interface needs no
        change.
      - no bench run, the plan is corrected with the RTL change
+
+Release 2.0 timing plan
+-----------------------
+
+The timing plan for 1.3 GHz (design plan, section Timing at 1.3 GHz), the
+clock-tree hook that sizes tree drivers, and the slot clock gates of the
+decode input and skid registers were reviewed from the requirements, the
+plan and the change alone. The review ran the old and the new decode input
+side by side for 200,000 random cycles with reset, flush, ``scan_en``,
+``advance`` and ``dec_valid`` toggling, with no mismatch, and timed the
+third trial layout with sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR27
+     - medium
+     - The hook sizes a tree driver until the slew at its own output meets
+       65 ps, but the loads hang at the far end of long wires. On the third
+       trial ``clkbuf_1_1__f_core_clk`` (BUFx24) reads 61.2 ps at its output
+       and 105.5 to 110.8 ps at the rename-record read and write gates of
+       banks 5 to 7 (SS), and 104.5 ps at TT, against sign-off's 60 ps
+       clock-pin slew at typical if gate clock pins count.
+     - The plan says that a driver is sized by the slew at its own output
+       and gives the far-end slews. The layout is kept: the gates' slower
+       edges are timed in every path through them, which meet, and
+       sign-off's clock check judges the register clock pins, at most
+       43.5 ps at TT. Sizing by the slowest load pin is left open.
+     - sign-off's clocks, slack and electrical checks on the release
+       layout
+   * - DR28
+     - medium
+     - The plan gave the slot gates' port enables as met with over 60 ps. 12
+       of the 16 lie under 60.5 ps: ``dec_valid`` to the skid gate of slot 7
+       has 52.4 ps at SS with sign-off's parasitics, since the gate's clock
+       pin stands 163.5 ps ahead of the reference register of the budgets.
+     - The plan gives the measured figure and the gates' position against
+       the mean arrival. The margin is kept, since it exceeds the difference
+       between the flow's timer and sign-off on these paths.
+     - the timing plan's deciding figure; sign-off's slack check on the
+       release layout
+   * - DR29
+     - low
+     - The plan gave the decode input path 423 ps less uncertainty. The path
+       to ``main_uop[446]`` gets 329.0 ps: the reference register arrives
+       late (307.6 ps) and the capturing register early (261.5 ps) under the
+       derates, and the setup time is 23.1 ps.
+     - The plan derives the budget with setup and the derated arrivals.
+     - the path report in the run record of the trials
+   * - DR30
+     - low
+     - The plan said that paths within 64 ps of critical would fail at
+       769.2 ps. With 41.0 ps of slack at 833.3 ps, those that fail are the
+       paths within 23.1 ps of the critical one.
+     - Sentence corrected.
+     - no run, a correction of the text

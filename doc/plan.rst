@@ -279,8 +279,9 @@ The levels are coarse, so some macro clocks come later than that, and hold
 repair covers their inputs.
 
 The gates hung in this way load the nets that take them. The driving buffer
-of each such net is then sized up (BUFx12, BUFx16f, BUFx24) until the net
-meets the slew aim again, and the mean register arrival is taken afresh. The
+of each such net is then sized up (BUFx12, BUFx16f, BUFx24) until the slew
+at its output meets the aim again, and the mean register arrival is taken
+afresh. The
 clock gates of the decode and completion input registers are then hung at
 the level that brings their registers nearest that mean, because the port
 budgets count from it. The constraints are read again with the tree built
@@ -294,7 +295,8 @@ Release 2.0 runs ``core_clk`` at 769.2 ps, 64.1 ps less than release 1.2.
 The core-clock port budgets scale with the period, so each port path keeps
 its share of the cycle, and every register path loses 64.1 ps. Release 1.2
 closed at 833.3 ps with 41.0 ps of setup slack at sign-off, so without
-change the paths within 64 ps of critical would fail.
+change every path with less than 64.1 ps of slack there, those within
+23.1 ps of the critical one, would fail.
 
 The first trial took the release 1.2 RTL with the retire hold, its
 constraints at 769.2 ps and its layout scripts unchanged. Its worst paths
@@ -335,18 +337,27 @@ Clock-gate enables from ports
   Tree drivers sized for the gates that hang from them, and the mean taken
   again before the input-register gates are placed (flow). The decode input
   and skid registers get a gate for each 64-bit slot, in place of one for all
-  512 registers (RTL), so that each gate drives a short tree and its clock pin
-  sits close to its registers' arrival. The enable is the same for all eight,
-  so the function, the pipeline and every latency stay. Deciding figure: the
-  second trial, with the tree fix alone, left ``dec_valid`` to the skid gate
-  at -2.4 ps, with the decode gates still at the root; the third, with the
-  slot gates, met every port-to-gate path with over 60 ps.
+  512 registers (RTL), so that each gate drives a short tree and hangs
+  lower in the clock tree. The enable is the same for all eight, so the
+  function, the pipeline and every latency stay. A slot gate's clock pin
+  still stands about 120 ps ahead of the mean register arrival (gates at 168
+  to 228 ps against a mean of 284.8 ps, with sign-off's parasitics), because
+  the gate and its short tree lie between them. Deciding figure: the second
+  trial, with the tree fix alone, left ``dec_valid`` to the skid gate at
+  -2.4 ps, with the decode gates still at the root; in the third, with the
+  slot gates, the worst of the 16 slot-gate enables met with 52.4 ps at SS
+  on sign-off's parasitics (``dec_valid`` to the skid gate of slot 7).
 
 Decode input
-  The input registers are clocked at the mean arrival, so the 346 ps budget
-  leaves 423 ps less uncertainty for the pin buffer, the bus mask and the
-  input multiplexer. Placement keeps them at the west pins. Deciding figure:
-  +32.9 ps in the third trial.
+  The input registers are clocked near the mean arrival. The path from the
+  pin gets the period less the port budget, the uncertainty, the register's
+  setup time and the difference between the reference register's late
+  arrival and the capturing register's early arrival, which the derates
+  open and no common path gives back: 769.2 - 346 - 25 - 23.1 - 46.1 =
+  329.0 ps for the pin buffer, the bus mask and the input multiplexer of
+  ``main_uop[446]``. Placement keeps the registers at the west pins.
+  Deciding figure: +32.9 ps in the third trial with the flow's extraction,
+  +41.3 ps with sign-off's.
 
 Map-table loop, walk loop and busy-table reads
   Sizing and threshold voltage. These paths run from the decode register
@@ -364,6 +375,20 @@ Completion fan-out, macro reads, dispatch and commit outputs
 SLVT stays well under its cap of 25% of cells (9.12% in release 1.2), so
 threshold voltage is left to the repair, which swaps cells on failing paths
 only.
+
+Hold, scan shift and the clock edges
+  Hold is repaired at both corners to 9 ps, and to 12 ps on the routed
+  wires, as in release 1.2. The shift mode runs both clocks at 10 ns, so
+  its setup has hundreds of picoseconds in hand and its hold paths are the
+  scan links, which the same repair covers. The tree's slew aim of 65 ps at
+  SS is met at the register clock pins. The gates hung from the first-level
+  nets lie at the far end of long wires, and the rename-record macro gates
+  of banks 5 to 7 see 105 to 111 ps at SS, because a driver is sized by the
+  slew at its own output. Their slower edges are timed in every path through
+  them. Deciding figures, from the third trial's whole sign-off run: setup
+  +28.3 ps at SS, hold +8.6 ps at FF, shift setup +323.5 ps and hold
+  +8.6 ps, register clock-pin slew at most 43.5 ps at TT (limit 60 ps),
+  whole-tree skew 40.8 ps and port skew 22.6 ps at SS.
 
 Power grid
 ----------

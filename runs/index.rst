@@ -143,3 +143,27 @@ Every run that decided something, in order. Timing is at the slow corner with
      - 0
      - 0 (router, DRC deck, LVS)
      - 12,265
+   * - 018 release 2.0 first trial, release 1.2 scripts at 769.2 ps
+     - detailed route (flow's timer)
+     - -48.8
+     - -193.6
+     - +10.5
+     - not kept
+     - 0 (router)
+     - not kept
+   * - 018 release 2.0 second trial, tree drivers sized
+     - detailed route (flow's timer)
+     - -2.4
+     - -2.4
+     - +8.5
+     - 12 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (router)
+     - 12,548 (layout report, taps included)
+   * - 018 release 2.0 third trial, a clock gate for each decode slot
+     - detailed route (flow's timer)
+     - +16.9
+     - 0
+     - +8.8
+     - 7 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (router)
+     - 12,276

@@ -1,0 +1,117 @@
+Release 2.0: trial layouts at 1.3 GHz
+=====================================
+
+Release 2.0 runs ``core_clk`` at 769.2 ps with the core-clock port budgets
+scaled by 12/13. The retire hold of release 1.2 was folded into the RTL and
+the bench, which then passed under the new configuration (16 of 16 bench
+items, throughputs 8, 8 and 1), as did coverage and mutants (the same three
+survivors as release 1.2, numbers 9, 14 and 101). Three trial layouts
+followed, each through detailed routing with 8 threads, and each was read
+by path class with ``make paths`` (``scripts/path_ends.tcl`` and
+``scripts/path_classes.py``) on the routed, extracted database at SS, with
+the constraints as signed off.
+
+First trial: release 1.2 scripts
+--------------------------------
+
+Synthesis gave 79,115 cells (14,227.0 um2 with the macros). The layout
+scripts, floorplan and pins were those of release 1.2. After routing the
+flow's timer read 15 failing ends, -48.8 ps worst and -193.6 ps in total,
+with hold +10.5 ps at FF and no router DRC marker.
+
+=====================  =====  ========  =========================================================
+class                  ends   worst     worst path
+=====================  =====  ========  =========================================================
+clock-gate enable      5      -48.8 ps  ``dec_valid`` to ``u_decode_input.u_skid_gate`` ENA
+                                        (main gate -45.1, ``exe_cpl_valid[4]`` to its port's
+                                        gate -32.7)
+decode input           7      -13.4 ps  ``dec_valid`` to ``main_uop[236]`` through the bus mask
+retire                 1      -11.6 ps  ``scan_in[8]`` to a flop's SI in the functional mode
+map-table loop         1      -1.7 ps   map entry 55 to a rename record of bank 7
+completion input       1      -1.4 ps   ``exe_redirect_valid`` to its input register
+=====================  =====  ========  =========================================================
+
+At the tree stage, on estimated wires, the walk loop (-8.5 ps) and the
+completion tag to the busy bits of R3 (-22.3 ps) had failed as well. The
+repair after global routing closed both.
+
+The full path of the main gate's enable shows the cause::
+
+    19   67.5  153.2   67.6   76.1 ^ clkbuf_0_core_clk/Y (BUFx6f_ASAP7_75t_L)
+    ...
+                 147.3   25.7  854.6 ^ u_rename.u_decode_input.u_main_gate.u_cell/CLK (ICGx5_ASAP7_75t_L)
+                         -66.0  763.6   library setup time
+                         -45.1   slack (VIOLATED)
+
+The clock-tree hook had hung the 16 rename-record macro gates and both
+decode gates on the root net, which then carried 19 loads at a slew of
+153 ps. Every buffer below it slowed, and the reference register of the
+port budgets stood at 394 ps, where the hook had taken the mean as 292 ps
+before it hung the macro gates and had placed the input-register gates for
+that figure. The decode gates, each driving 512 registers through three
+tree levels, stood about 300 ps of clock ahead of the reference and paid a
+setup time of 61 to 66 ps under the slow edge.
+
+Second trial: tree drivers sized for their gates
+------------------------------------------------
+
+The hook now sizes the driver of each tree net that takes gates (BUFx12,
+BUFx16f, BUFx24) until the net meets the tree's slew aim of 65 ps, and takes
+the mean arrival again before it places the input-register gates. The root
+buffer went to BUFx16f (136.5 to 61.2 ps) and one first-level buffer to
+BUFx16f. The mean arrival at the tree stage was 336.5 ps, and both decode
+gates moved from the root net to a first-level leaf net. After routing one
+end failed, ``dec_valid`` to the skid gate, at -2.4 ps; the main gate met
+with 8.3 ps. Hold at FF was +8.5 ps and the router left no marker.
+
+Third trial: a clock gate for each decode slot
+----------------------------------------------
+
+The decode gates still sat at the top of their 512-register trees, so the
+decode input and skid registers got a gate for each 64-bit slot, with the
+same enable (design plan, section Timing at 1.3 GHz). Synthesis gave 78,695
+cells (14,236.7 um2). At the tree stage the two first-level buffers were
+sized to BUFx24, the macro clocks fell between 238.3 and 258.1 ps, the mean
+arrival was 306.3 ps, and the 16 slot gates hung on leaf nets with their
+registers between 290.1 and 313.0 ps. After routing no end failed: the
+flow's timer read setup +16.9 ps at SS and hold +8.8 ps at FF, with no
+router DRC marker (``make flow-gate`` passed). Ends within 60 ps, by class:
+
+=====================  =====  ========  =========================================================
+class                  ends   worst     worst path
+=====================  =====  ========  =========================================================
+busy-table read        32     +16.9 ps  completion tag of port 2 to ``out_busy[2]``
+map-table loop         224    +20.7 ps  decode register to map entry 50
+dispatch output        77     +26.2 ps  ``out_fields[61]`` to ``dis_uop[63]``
+other                  152    +26.4 ps  decode register to a rename record of bank 4
+walk loop              98     +31.7 ps  ``restore_live[2]`` to map entry 0
+clock-gate enable      68     +32.0 ps  decode register to a busy-table group gate
+retire                 19     +32.5 ps  reorder-buffer head to ``full``
+decode input           108    +32.9 ps  ``dec_uop[470]`` to its input register
+free list              13     +36.6 ps  decode register to the head tag of bank 3
+commit output          7      +41.6 ps  ``cmt_redirect[1]``
+ring and counters      5      +45.7 ps  counter 1's carry chain
+completion fan-out     15     +52.5 ps  completion port 7 to the done bit of row 48
+=====================  =====  ========  =========================================================
+
+No port path to a clock gate is among them, and macro read paths have more
+than 60 ps.
+
+Figures
+-------
+
+=====================  ==============  ==============  ==============
+figure                 first trial     second trial    third trial
+=====================  ==============  ==============  ==============
+synthesized cells      79,115          79,115          78,695
+setup WNS at SS        -48.8 ps        -2.4 ps         +16.9 ps
+setup TNS at SS        -193.6 ps       -2.4 ps         0
+failing ends           15              1               0
+hold WNS at FF         +10.5 ps        +8.5 ps         +8.8 ps
+router DRC markers     0               0               0
+=====================  ==============  ==============  ==============
+
+Cell area was not kept for the first trial, whose databases the second
+overwrote from the tree stage on. The third trial is the layout that the
+release run builds; its sign-off figures are in the run record of the
+release.
