@@ -140,3 +140,25 @@ paths:
 	python3 scripts/path_classes.py $(PATHS_DIR)/$(PATHS_STAGE).tsv
 
 .PHONY: paths
+
+# sign-off's reported paths against the flow's timer at the same ends
+TIMER_RUN ?= build/signoff/rename_retire_1300
+TIMER_DB ?= $(PNR_RESULTS)/6_final.odb
+TIMER_DIR = $(PNR_WORK)/timer_table
+
+timer-table:
+	mkdir -p $(TIMER_DIR)
+	for corner in SS FF; do \
+	  libs="$(PNR_SLOW_LIBS)"; [ $$corner = FF ] && libs="$(PNR_FAST_LIBS)"; \
+	  python3 scripts/timer_table.py --setup $(TIMER_RUN)/timing/func/$$corner/setup.rpt \
+	    --hold $(TIMER_RUN)/timing/func/$$corner/hold.rpt --list $(TIMER_DIR)/ends_$$corner.tsv || exit 1; \
+	  ENDS_LIBS="$$libs" ENDS_DB=$(TIMER_DB) ENDS_RC=flow/rc.tcl ENDS_RULES=$(PNR_PLATFORM)/rcx_patterns.rules \
+	    ENDS_SDC=$(PNR_SDC) ENDS_LIST=$(TIMER_DIR)/ends_$$corner.tsv PROJECT_TOOL_PROCS=$(PNR_PROCS) \
+	    PLATFORM_DIR=$(PNR_PLATFORM) $(PNR_EXE) -threads 4 -exit scripts/end_slacks.tcl \
+	    > $(TIMER_DIR)/ends_$$corner.log 2>&1 || { tail -20 $(TIMER_DIR)/ends_$$corner.log; exit 1; }; \
+	  echo "== $$corner, flow reference $$(sed -n 's/^ENDS reference //p' $(TIMER_DIR)/ends_$$corner.log)"; \
+	  python3 scripts/timer_table.py --setup $(TIMER_RUN)/timing/func/$$corner/setup.rpt \
+	    --hold $(TIMER_RUN)/timing/func/$$corner/hold.rpt --flow $(TIMER_DIR)/ends_$$corner.log || exit 1; \
+	done
+
+.PHONY: timer-table
