@@ -259,6 +259,13 @@ macro's write and read-data registers. The gap between the south groups
 entry flags and retire. The ring node sits at the north-west corner with the
 ring, scan, clock and reset pins on the north edge.
 
+The core's floorplan keeps the outline and the pins of release 1.2, so from
+release 2.0 every signal pin is placed on the layer and at the position that
+release 1.2's abstract gives it, before the pin placer runs
+(``flow/pins_release_1.2.tcl``, written by ``scripts/frozen_pins.py`` from the
+table of that abstract in ``tests/cases/``). The abstract of each build is
+compared with the same table.
+
 The 30 x 30 um keep-out at the north-east corner is a placement blockage and a
 routing blockage on M1 to M5, and the power grid leaves out every strap below
 M6 there. Signals route on M2 to M7, and M8 and M9 carry power only.

@@ -97,8 +97,33 @@ completion fan-out     15     +52.5 ps  completion port 7 to the done bit of row
 No port path to a clock gate is among them, and macro read paths have more
 than 60 ps.
 
-Figures
--------
+Fourth trial: port reference on the routed wires
+-------------------------------------------------
+
+The hooks and report scripts were brought to OpenROAD's own commands, with
+the layout tool's own calls behind procedures of the tool layer. The tree
+and global-route databases of the third trial's netlist came out byte-equal
+(MD5) to the third trial's. The last repair, after detailed routing, had
+read the constraints after an extraction that the timer does not see until
+the parasitics are read back, so it had chosen the reference register of
+the port budgets without wires (a register-file read register). Read on the
+extracted wires, it chose a decode input register, as sign-off chooses one
+near the mean as routed. Hold at FF went from +8.8 to +12.0 ps in the flow's
+timer, setup stayed at +16.9 ps.
+
+Fifth and sixth trials: the pins of release 1.2
+-----------------------------------------------
+
+The abstract of the third trial differed from release 1.2's in 1,593 of its
+1,652 pins: the pin placer had placed the pins anew within their sides for
+the new placement. The core's floorplan keeps the pins, so the pin script
+now gives every signal pin the shape of release 1.2's abstract, fixed, and
+the pin placer has none left (``flow/pins_release_1.2.txt``, written by
+``scripts/frozen_pins.py`` from the abstract's table). The fifth trial
+placed the pins with the placer's own pin command, which snapped 479 west
+and east pins to 70 nm where release 1.2 has 69 nm; the sixth creates each
+pin's rectangle in the database.
+
 
 =====================  ==============  ==============  ==============
 figure                 first trial     second trial    third trial
