@@ -53,7 +53,7 @@ $(PNR_WORK)/floorplan.mk: $(PNR_NETLIST) flow/floorplan.py
 # the database of its own stage and the flow resumes there.
 PNR_HOOKS = 2_1_floorplan:flow/floorplan.tcl,flow/scan.tcl,flow/rc.tcl \
 	2_3_floorplan_tapcell:flow/tapcell.tcl 2_4_floorplan_pdn:flow/pdn.tcl \
-	3_1_place_gp_skip_io:flow/scan_stitch.tcl 3_2_place_iop:flow/pins.tcl \
+	3_1_place_gp_skip_io:flow/scan_stitch.tcl 3_2_place_iop:flow/pins.tcl,flow/pins_release_1.2.txt \
 	4_1_cts:flow/cts_pre.tcl,flow/cts_post.tcl,flow/scan.tcl,tools/layout_procs.tcl \
 	5_1_grt:flow/global_route.tcl,flow/port_buffers.tcl,flow/post_global_route.tcl,tools/layout_procs.tcl \
 	5_2_route:flow/post_detail_route.tcl,tools/layout_procs.tcl
