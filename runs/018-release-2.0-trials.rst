@@ -124,19 +124,81 @@ placed the pins with the placer's own pin command, which snapped 479 west
 and east pins to 70 nm where release 1.2 has 69 nm; the sixth creates each
 pin's rectangle in the database.
 
+Figures
+-------
 
-=====================  ==============  ==============  ==============
-figure                 first trial     second trial    third trial
-=====================  ==============  ==============  ==============
-synthesized cells      79,115          79,115          78,695
-setup WNS at SS        -48.8 ps        -2.4 ps         +16.9 ps
-setup TNS at SS        -193.6 ps       -2.4 ps         0
-failing ends           15              1               0
-hold WNS at FF         +10.5 ps        +8.5 ps         +8.8 ps
-router DRC markers     0               0               0
-=====================  ==============  ==============  ==============
+All figures are the flow's timer after routing, at SS for setup and FF for
+hold. Sign-off read setup 2 to 11 ps better on the same ends (section Flow
+timer and sign-off).
+
+=====================  ===========  ===========  ===========  ===========  ===========  ===========
+figure                 first        second       third        fourth       fifth        sixth
+=====================  ===========  ===========  ===========  ===========  ===========  ===========
+synthesized cells      79,115       79,115       78,695       78,695       78,695       78,695
+setup WNS at SS        -48.8 ps     -2.4 ps      +16.9 ps     +16.9 ps     +18.4 ps     +8.8 ps
+setup TNS at SS        -193.6 ps    -2.4 ps      0            0            0            0
+failing ends           15           1            0            0            0            0
+hold WNS at FF         +10.5 ps     +8.5 ps      +8.8 ps      +12.0 ps     +11.9 ps     +12.1 ps
+router DRC markers     0            0            0            0            0            0
+pins against 1.2       not read     not read     1,593 differ not read     479 differ   all equal
+=====================  ===========  ===========  ===========  ===========  ===========  ===========
 
 Cell area was not kept for the first trial, whose databases the second
-overwrote from the tree stage on. The third trial is the layout that the
-release run builds; its sign-off figures are in the run record of the
-release.
+overwrote from the tree stage on. The census of the routed netlists gave
+12,437.4 um2 of standard cells for the second trial, 12,276.4 um2 for the
+third and 12,363.7 um2 for the sixth.
+
+The third trial passed a whole sign-off run, all but its record check,
+which had no rows for the configuration yet: setup +28.3 ps at SS, hold
++8.6 ps at FF, 74.40 mW at full load (estimate), static drop 2.03%, clock
+skew 40.8 ps, port skew 22.6 ps, register clock-pin slew at most 43.5 ps at
+TT, router and DRC deck clean on the default windows, LVS clean. The sixth
+trial is the layout that the release run builds from the same commit.
+
+Worst ends of the sixth trial by class (``make paths`` with
+``PATHS_SLACK_MAX=40``):
+
+=====================  =====  ========  =========================================================
+class                  ends   worst     worst path
+=====================  =====  ========  =========================================================
+other                  43     +8.8 ps   decode register to an R2 field register
+map-table loop         75     +16.5 ps  map entry 19 to an R2 field register
+completion fan-out     2      +22.6 ps  redirect row to ``full``
+clock-gate enable      17     +23.6 ps  free-list head tag to a busy-table group gate
+walk loop              11     +23.7 ps  reorder-buffer head to ``walk_reading``
+retire                 5      +26.5 ps  retire read pointer to its exception slot
+busy-table read        26     +27.6 ps  completion tag of port 4 to ``out_busy[12]``
+decode input           8      +36.0 ps  ``dec_uop[437]`` to its input register
+ring and counters      2      +39.2 ps  counter 5's carry chain
+=====================  =====  ========  =========================================================
+
+Flow timer and sign-off
+-----------------------
+
+``make timer-table`` takes the paths that sign-off reports at SS and FF
+and reads the slack at the same end pins in the flow's timer, on the
+routed database with its own extraction and the same constraints, read
+once the extraction is visible to the timer. On the third trial:
+
+=====================================  ================  ================
+ends                                   setup, SS         hold, FF
+=====================================  ================  ================
+core register paths                    -3.8 to -11.4 ps  -0.3 to +3.7 ps
+input ports (``dec_uop``, ``exe_``)    not reported      +0.1 to +1.7 ps
+ring and crossing paths                -3.9 to -8.3 ps   +0.0 to +1.2 ps
+=====================================  ================  ================
+
+The columns give the flow's slack less sign-off's. The flow's extraction
+reads setup a few picoseconds pessimistic, so its repair leaves that much
+in hand, and hold agrees within 4 ps. The two timers choose different
+reference registers for the port budgets (at SS a free-list entry in the
+flow and an exception bit of row 32 in sign-off), each the register nearest
+its own mean arrival, and the input-port hold paths still agree within
+2 ps. The same table on the release 1.2 layout with its sign-off reports
+gives setup 5.0 to 14.1 ps pessimistic at SS and hold within -0.4 to
++3.3 ps, with every decode input hold path within 1 ps. The -31 ps on
+input-port hold paths that release 1.2's flow had read is therefore not a
+difference between the timers. That flow's last hook read the constraints
+before the extraction was visible to its timer, so the reference register
+was chosen from arrivals without wires; the fourth trial above removed
+that.

@@ -158,7 +158,7 @@ Every run that decided something, in order. Timing is at the slow corner with
      - +8.5
      - 12 gcell edges over the adjusted capacity, all with free tracks
      - 0 (router)
-     - 12,548 (layout report, taps included)
+     - 12,437
    * - 018 release 2.0 third trial, a clock gate for each decode slot
      - detailed route (flow's timer)
      - +16.9
@@ -167,3 +167,11 @@ Every run that decided something, in order. Timing is at the slow corner with
      - 7 gcell edges over the adjusted capacity, all with free tracks
      - 0 (router)
      - 12,276
+   * - 018 release 2.0 sixth trial, pins of release 1.2
+     - detailed route (flow's timer)
+     - +8.8
+     - 0
+     - +12.1
+     - not read
+     - 0 (router)
+     - 12,364
