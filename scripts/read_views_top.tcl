@@ -83,7 +83,7 @@ foreach pin [lrange [concat $only_lef $only_liberty] 0 19] {
 }
 
 # clocks and port budgets
-set core_period 833.3
+set core_period 769.2
 set ring_period 10000.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
@@ -117,12 +117,12 @@ proc budget {clock direction max ports} {
   }
 }
 
-budget core_clk input 375 [get_ports {dec_valid dec_uop[*]}]
-budget core_clk output 375 [get_ports dec_ready]
-budget core_clk output 335 [get_ports {dis_valid dis_uop[*] dis_row[*]}]
-budget core_clk input 335 [get_ports dis_ready]
-budget core_clk input 455 [get_ports exe_*]
-budget core_clk output 420 [get_ports cmt_*]
+budget core_clk input 346 [get_ports {dec_valid dec_uop[*]}]
+budget core_clk output 346 [get_ports dec_ready]
+budget core_clk output 309 [get_ports {dis_valid dis_uop[*] dis_row[*]}]
+budget core_clk input 309 [get_ports dis_ready]
+budget core_clk input 420 [get_ports exe_*]
+budget core_clk output 388 [get_ports cmt_*]
 
 set core_scan_in {}
 set core_scan_out {}
