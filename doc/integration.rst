@@ -4,42 +4,52 @@ Integration notes
 ``rename_retire`` is delivered as one flat hardened block on ASAP7. The core
 places it as a macro, joins its power pins to the core's M9 bumps, drives its
 ports within the budgets below and balances its clock tree against the
-block's clock arrival.
+block's clock arrival. Release 2.0 runs ``core_clk`` at 769.2 ps (1.3 GHz)
+inside the outline and with the pins of release 1.2.
 
-The figures of the layout come from the release run at commit 5e96325
-(release 1.1), in which ``make signoff`` built synthesis, the layout and the
-views from a clean clone, passed the whole sign-off run and ran the project's
-own checks. Each measured figure below names the output of that run that it
-comes from.
+The figures of the layout come from the release run of release 2.0 at commit
+6ad608b, in which ``make signoff SIGNOFF_FLAGS=--record`` built synthesis,
+the layout and the views from a clean clone. The build disk filled during
+its first sign-off run, so ``make signoff`` was started again in the same
+clone. That second call kept synthesis, the layout and the views, wrote the
+GDS again, passed the whole sign-off run (SIGNOFF PASS, 28 checks passed,
+``build/checks/signoff.log``) and ran the project's own checks. Nine of the
+ten own checks passed. The view read-back failed, because its top session
+still held the clock and budgets of release 1.2, and failed again on one
+row once that was mended (section Timing model read-back), so ``make
+signoff`` ended with a non-zero status. Each measured
+figure below names the output of that run that it comes from.
 
-Release 1.2
------------
+Changes from release 1.2
+------------------------
 
-Release 1.2 adds the retire hold, CONTROL bit 2 (interface description,
-sections Control ring and Retire hold). It is an ECO on the routed database
-of release 1.1, and an integrator sees:
+Release 2.0 implements the block again from the RTL at 1.3 GHz. Release 1.2
+remains the signed-off 1.2 GHz release. It is rebuilt from commit f8f8ff3,
+which also keeps its ECO stages. For an integrator, release 2.0 differs from
+release 1.2 as follows:
 
-* no change at the ports: the same names, directions, budgets and loads;
-* the same abstract: the outline and all 1,652 pin shapes of
-  ``rename_retire.lef`` equal release 1.1's (``make eco-abstract``); only
-  obstructions inside the block differ;
-* a new configuration bit. Every CONTROL write now loads bit 2, so software
-  written for release 1.1 must write it as 0 (it was undefined before);
-* a renewed netlist, parasitics, timing models and GDS, written from the ECO
-  database into ``build/eco/views/`` by ``make eco-views`` and read back by
-  the own check, which passed on them. Take the models of release 1.2, not
-  release 1.1's.
+* The abstract is release 1.2's. The layout gives every signal pin the shape
+  that it has in release 1.2's abstract, and the own check ``make abstract``
+  compares the built abstract with a table of release 1.2's. In the release
+  run the outline and all 1,652 pins were equal. Only the obstructions inside
+  the block differ (88,267 rectangles against 86,995), and they are not
+  compared.
+* The ports, directions, drivers and loads are unchanged. The functional
+  budgets of the core-clock ports scale with the period, and the ring and
+  shift-mode budgets stay as they were (section Port budgets and loads).
+* ``core_clk`` runs at 769.2 ps, so the shortest core reset of 64 cycles is
+  now 49.2 ns.
+* The netlist, parasitics, timing models, constraints and GDS are new. The
+  views of release 1.2 must not be used with release 2.0.
+* The retire hold, CONTROL bit 2, is part of the RTL instead of an ECO, and
+  behaves as in release 1.2 (interface description, sections Control ring
+  and Retire hold). Every CONTROL write loads bit 2, so software written for
+  release 1.1 must write it as 0.
 
-Fourteen cells were added and two removed; no cell of release 1.1 moved or
-changed size. Setup slack, power and static drop are within a few tenths of
-a picosecond, milliwatt and per cent of release 1.1's. Hold slack at the fast
-corner is 1.7 ps lower on the input ports (+6.7 ps worst): the port budgets
-count from the register whose clock arrives nearest the mean of all
-registers, and the three new flops moved that mean enough to pick another
-register, 1.7 ps earlier at the fast corner; the worst path's own delays
-are unchanged to 0.1 ps (run record Release 1.2: the retire hold as an ECO on the release
-1.1 layout). The figures in the
-sections below are release 1.1's unless a section says otherwise.
+The decode input and skid registers now have a clock gate for each 64-bit
+slot, eight of each, all with the enable that the single gate had (design
+plan, section Timing at 1.3 GHz). Ports, function and latencies are
+unchanged.
 
 Views
 -----
@@ -75,18 +85,17 @@ must apply its own (5% early and late on cells, as the block does). Their
 check arcs and minimum periods already hold the block's internal clock, data
 and macro derates. The tool that writes the models leaves out the crossing
 bounds between ``core_clk`` and ``ring_clk``. These lie inside the block, and
-the read-back below finds every minimum period within 1.6 ps of the block's
-own.
+the read-back below compares every minimum period with the block's own.
 
 Outline and pins
 ----------------
 
-The outline is frozen. The die is 198.72 x 125.82 um and the core
-194.40 x 121.50 um, centred in it. The pins below are written by
-``scripts/pin_table.py`` from the final DEF of the release run. Positions run
-along the edge from the lower-left die corner, x on the north and south edges
-and y on the east and west edges. Buses on the east and west edges are split
-between M4 and M6.
+The outline and every pin are those of release 1.2. The die is
+198.72 x 125.82 um and the core 194.40 x 121.50 um, centred in it. The pins
+below are written by ``scripts/pin_table.py`` from the final DEF of the
+release run. Positions run along the edge from the lower-left die corner, x
+on the north and south edges and y on the east and west edges. Buses on the
+east and west edges are split between M4 and M6.
 
 =====  =====  =============================================================  ====  ==================  ==========
 edge   layer  ports                                                          pins  span (um)           shape
@@ -109,8 +118,8 @@ The block holds no cell, macro, pin or wire below M6 in a square at the
 north-east corner, from (166.560, 93.660) um to the die corner in the final
 DEF. It is 30 um on a side inside the core and reaches the die edge. The
 core's droop detector and thermal sensor can be placed and wired there on M1
-to M5, and the abstract leaves those layers open over it. The block's M6 to M9
-power straps cross the keep-out.
+to M5, and the abstract leaves those layers open over it. The block's M6 to
+M9 power straps cross the keep-out.
 
 The block routes signals on M2 to M7 (clock nets on M4 to M7), and M8 and M9
 carry only its power meshes. The abstract blocks most of every layer over the
@@ -157,8 +166,8 @@ power estimate (e) at full load (``test=workload``).
 =========  =====================  =====================
 array      VDD drop               VSS drop
 =========  =====================  =====================
-nominal    1.81% (12.7 mV) (e)    1.72% (12.0 mV) (e)
-shifted    1.81% (12.6 mV) (e)    1.77% (12.4 mV) (e)
+nominal    1.87% (13.1 mV) (e)    1.84% (12.9 mV) (e)
+shifted    1.86% (13.0 mV) (e)    1.87% (13.1 mV) (e)
 =========  =====================  =====================
 
 Power
@@ -167,20 +176,23 @@ Power
 The power figures come from the sign-off power check on the routed netlist
 with extracted parasitics, at the functional period, at the typical corner
 (TT, 0.7 V, 25 C) and over the testbench's three workloads from 100 ns on.
-The check counts 1.8 mW for each register file, the specification's estimate
-for a macro accessed in every cycle. The kit's Liberty view of the macro
+The check counts 1.95 mW for each register file, the estimate for a macro
+accessed in every cycle at 1.3 GHz. It is the specification's 1.8 mW at
+1.2 GHz, scaled with the access rate. The kit's Liberty view of the macro
 carries a placeholder clock-pin energy, so a copy without the pins' internal
-power is used and the 1.8 mW stands alone. The check's macro figures also
-hold the macros' leakage in that view (2.06 mW in all) and the switching of
-their pins. Standard-cell power is the check's total less its macro figure.
+power is used and the 1.95 mW stands alone. The check's macro figures also
+hold the macros' leakage in that view and the switching of their pins.
+Standard-cell power is the check's total less its macro figure.
 
-The check counts the 1.8 mW at every workload, so it overstates the macros at
-idle and quarter load. The specification gives a deselected register file
-0.1 mW, and the estimate by access rate sets each macro between the two
-figures in proportion to the share of the workload's window in which it is
-accessed:
+The check counts the 1.95 mW at every workload, so it overstates the macros
+at idle and quarter load. The specification gives a deselected register file
+0.1 mW at 1.2 GHz, and the estimate takes the same figure at 1.3 GHz. A
+deselected register file's clock is stopped by its own clock gate, and what
+remains is leakage, which does not scale with the clock. The estimate by
+access rate sets each macro between the two figures in proportion to the
+share of the workload's window in which it is accessed:
 
-    macro power = 0.1 mW + access rate x 1.7 mW
+    macro power = 0.1 mW + access rate x 1.85 mW
 
 A macro is accessed in a cycle when its read enable (``ren_in``) or its write
 enable (``wen_in``) is high at the clock edge. The rates are read from the
@@ -195,29 +207,31 @@ as every write cycle also reads. Outside a walk and an exception report the
 RTL ensures this, because the write enable is loaded in the cycle in which
 its row is allocated, and retire loads its read enable in every cycle in
 which a row is allocated or being allocated, ready or not. Counting every
-write in a cycle of its own would add at most 0.44 mW (quarter load).
+write in a cycle of its own would add at most 0.48 mW (quarter load).
 
 The specification's figures are the whole draw of a macro, so the estimate by
 access rate leaves out the leakage and pin switching of the Liberty view. The
 total by access rate is the standard-cell power plus that estimate. Every
 macro and total figure is an estimate (e). The rows are written by
 ``scripts/power_table.py`` from the three power runs of the release run
-(``make power-ratios`` on the release layout of commit 5e96325), and the
-full-load run gives the same total as the power check of the whole sign-off
-run.
+(``make power-ratios``), with the estimate by access rate taken at 1.95 mW,
+and the full-load run gives the same total as the power check of the whole
+sign-off run (75.33 mW). The own check holds standard-cell power to 15% of
+full load at idle and 40% at quarter load, and found 11.8% and 38.9%
+(``build/checks/own/power-ratios.log``).
 
 ========  =================  ==========  =============  =============  ===========  ===========  ===========
 workload  testbench          standard    macros,        total,         macros by    total by     window (ns)
                              cells (mW)  sign-off (mW)  sign-off (mW)  access (mW)  access (mW)
 ========  =================  ==========  =============  =============  ===========  ===========  ===========
-idle      ``test=idle``      3.73        30.86 (e)      34.60 (e)      1.60 (e)     5.33 (e)     629.75
-quarter   ``test=quarter``   14.22       30.94 (e)      45.16 (e)      28.36 (e)    42.58 (e)    1319.47
-full      ``test=workload``  38.48       31.17 (e)      69.65 (e)      28.52 (e)    67.00 (e)    2040.04
+idle      ``test=idle``      4.92        33.26 (e)      38.18 (e)      1.60 (e)     6.52 (e)     573.75
+quarter   ``test=quarter``   16.25       33.34 (e)      49.60 (e)      30.72 (e)    46.97 (e)    1210.54
+full      ``test=workload``  41.73       33.59 (e)      75.33 (e)      30.89 (e)    72.63 (e)    1875.82
 ========  =================  ==========  =============  =============  ===========  ===========  ===========
 
 At quarter load a row is allocated in almost every cycle. The macros are
-then read in 98.4% of the cycles and draw nearly their full-load power. The
-eight macros of a group have the same rates in each workload. The
+then read in 98.4% of the cycles and draw nearly their full-load power.
+The eight macros of a group have the same rates in each workload. The
 rename-record macros are also read by the walk, which does not run in these
 workloads, and both groups read alike.
 
@@ -242,7 +256,7 @@ relation between them. The 800 MHz fabric clock does not enter the block.
 ==========  =================  ============  =================  ================
 clock       functional period  shift period  setup uncertainty  hold uncertainty
 ==========  =================  ============  =================  ================
-core_clk    833.3 ps           10 ns         25 ps              8 ps
+core_clk    769.2 ps           10 ns         25 ps              8 ps
 ring_clk    10 ns              10 ns         25 ps              8 ps
 ==========  =================  ============  =================  ================
 
@@ -255,22 +269,23 @@ its neighbours. The reference register is the register nearest the mean, from
 which the block's own timing counts the budgets. The figures below are those
 of the read-back's block sessions with the budgets' driver
 (``make views-check``). The sign-off clock check of the same run counts the
-mean its own way and finds it up to 3.2 ps lower.
+mean its own way and finds it up to 1.7 ps lower.
 
 ==========  ======  ============  ==================  ============================
 clock       corner  mean (ps)     least to most (ps)  reference early, late (ps)
 ==========  ======  ============  ==================  ============================
-core_clk    SS      278.1         258.2 to 310.6      253.6, 302.7
-core_clk    FF      154.2         141.7 to 176.0      142.0, 166.5
-ring_clk    SS      111.3         109.3 to 112.9      102.6, 120.0
-ring_clk    FF      64.6          63.2 to 65.9        60.0, 69.2
+core_clk    SS      287.7         275.0 to 313.4      265.6, 309.8
+core_clk    FF      168.2         156.8 to 187.0      155.8, 180.5
+ring_clk    SS      116.1         113.0 to 117.8      106.7, 125.5
+ring_clk    FF      67.4          65.8 to 69.3        62.1, 72.7
 ==========  ======  ============  ==================  ============================
 
 The macros' clock pins are not counted as registers. Each macro clock gate
 hangs from the tree level that brings the macro clock nearest 50 ps ahead of
-the mean register arrival. The levels are coarse, so at the tree stage the
-macro clocks arrive 211 to 300 ps against a target of 234 ps, and hold repair
-covers the macro inputs that the lead does not.
+the mean register arrival. The levels are coarse, so at the tree stage of the
+release run the macro clocks arrive 200.0 to 258.6 ps against a target of
+235.8 ps (``build/pnr/logs/asap7/rename_retire/base/4_1_cts.log``), and hold
+repair covers the macro inputs that the lead does not.
 
 Resets
 ------
@@ -281,26 +296,28 @@ only.
 ==============  ==========  ========================  =============================
 reset           clock       shortest assertion        acts
 ==============  ==========  ========================  =============================
-``core_rst_n``  core_clk    64 cycles (53 ns)         one cycle after it is sampled
+``core_rst_n``  core_clk    64 cycles (49.2 ns)       one cycle after it is sampled
 ``ring_rst_n``  ring_clk    4 cycles (40 ns)          at the edge that samples it
 ==============  ==========  ========================  =============================
 
 At power-up both resets must be applied with both clocks running. The ring
 registers must hold their reset values before ``core_rst_n`` is released,
-because the core domain takes ``rename_hold``, ``count_enable`` and (from
-release 1.2) ``retire_hold`` from them through synchronizers. Asserting both together for their minimum lengths
-meets this. After that, either reset may be asserted alone in any cycle. The
-behaviour of each domain through a reset of the other is given in the
-interface description (Interface of the rename and retire partition, section
-Clocks and resets). The minimum lengths are derived in the design plan
-(Rename and retire partition: design plan, section Resets).
+because the core domain takes ``rename_hold``, ``count_enable`` and
+``retire_hold`` from them through synchronizers. Asserting both together for
+their minimum lengths meets this. After that, either reset may be asserted
+alone in any cycle. The behaviour of each domain through a reset of the other
+is given in the interface description (Interface of the rename and retire
+partition, section Clocks and resets). The minimum lengths are derived in the
+design plan (Rename and retire partition: design plan, section Resets).
 
 Port budgets and loads
 ----------------------
 
 Every port is timed from the mean clock arrival at the block's registers.
-The budget is the time that the core may take outside the block. Each input
-is driven by ``BUFx2_ASAP7_75t_L`` and each output carries 5 fF.
+The budget is the time that the core may take outside the block. The
+functional budgets of the core-clock ports are 12/13 of release 1.2's, so
+that each side of an interface keeps its share of the shorter cycle. Each
+input is driven by ``BUFx2_ASAP7_75t_L`` and each output carries 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -314,32 +331,32 @@ is driven by ``BUFx2_ASAP7_75t_L`` and each output carries 5 fF.
    * - ``dec_valid``, ``dec_uop``
      - west
      - in
-     - 375 ps
+     - 346 ps
      - 4 ns
    * - ``dec_ready``
      - west
      - out
-     - 375 ps
+     - 346 ps
      - 4 ns
    * - ``dis_valid``, ``dis_uop``, ``dis_row``
      - east
      - out
-     - 335 ps
+     - 309 ps
      - 4 ns
    * - ``dis_ready``
      - east
      - in
-     - 335 ps
+     - 309 ps
      - 4 ns
    * - ``exe_``
      - south
      - in
-     - 455 ps
+     - 420 ps
      - 4 ns
    * - ``cmt_``
      - south
      - out
-     - 420 ps
+     - 388 ps
      - 4 ns
    * - ``ring_in_``, ``ring_out_``
      - north
@@ -349,7 +366,7 @@ is driven by ``BUFx2_ASAP7_75t_L`` and each output carries 5 fF.
    * - ``core_rst_n``, ``scan_en``, chains 0 to 14
      - north
      - in, out
-     - 416.65 ps (half of core_clk)
+     - 384.6 ps (half of core_clk)
      - 4 ns
    * - ``ring_rst_n``, chain 15
      - north
@@ -364,7 +381,7 @@ register and its skid buffer in the same cycle.
 The block's own timing counts the budgets from the reference register in the
 sign-off timer, which takes that register's late arrival on setup paths and
 its early arrival on hold paths, at inputs and at outputs alike. At SS the
-two differ by 49.1 ps for ``core_clk``. A top that counts output budgets from
+two differ by 44.2 ps for ``core_clk``. A top that counts output budgets from
 the early arrival for setup, as on-chip variation asks, sees up to that much
 less slack on the ``dec_ready``, ``dis_`` and ``cmt_`` outputs than the
 block's own report.
@@ -424,7 +441,7 @@ chain  clock     flops  at ``scan_out``
 0      core_clk  737    inverted
 1      core_clk  738    true
 2      core_clk  738    true
-3      core_clk  737    inverted
+3      core_clk  738    true
 4      core_clk  738    true
 5      core_clk  738    true
 6      core_clk  738    true
@@ -432,11 +449,11 @@ chain  clock     flops  at ``scan_out``
 8      core_clk  738    true
 9      core_clk  738    true
 10     core_clk  738    true
-11     core_clk  737    inverted
+11     core_clk  738    true
 12     core_clk  738    true
 13     core_clk  738    true
 14     core_clk  738    true
-15     ring_clk  126    true
+15     ring_clk  127    inverted
 =====  ========  =====  ===============
 
 Timing model read-back
@@ -467,40 +484,52 @@ lie by 7 ps bare and by 15 ps with the drivers, for these reasons:
 * A port that reaches many registers gets one hold arc for each edge, which
   is a little pessimistic. ``dis_ready``, which selects between the output
   register and its skid buffer, is the worst case and came out 6 ps low bare
-  on one layout.
+  on a layout before release 1.1.
 * The minimum periods are computed by the tool that writes the views and
-  came out up to 3 ps below the block's worst register path.
+  came out up to 3 ps below the block's worst register path on the layouts
+  before release 1.1.
 * With the drivers, a port's wire inside the block is a lumped pin
   capacitance in the model, where the block's own timing drives it as a
   resistive net. The driver's waveform then differs, and a port with a long
   wire before its first buffer reads pessimistic in the top. The bare
   comparison shows no such difference, so it comes from the driver alone.
-  On one layout a decode input with 22.8 fF of wire before its first buffer
-  read 12.6 ps low.
+  On a layout before release 1.1 a decode input with 22.8 fF of wire before
+  its first buffer read 12.6 ps low.
 
 The rows below are written by ``scripts/read_views.py --rst`` from the
 read-back of the release run's views. The bare columns give the model's slack
 less the block's without drivers.
 
+In the release run the read-back failed first because its top session
+(``scripts/read_views_top.tcl``) still set release 1.2's ``core_clk`` period
+of 833.3 ps and release 1.2's port budgets, so every model figure that
+depends on them came out 23 to 64 ps above the block's. Commit 9f37150
+brought the session to 769.2 ps and the scaled budgets, and the read-back of
+the same views was run again with it. One row then stays outside its band:
+the model's ``core_clk`` minimum period at SS without drivers leaves 8.5 ps
+less slack than the block's worst register path, where the band allows
+7 ps. The model is the pessimistic side there, and every other row lies in
+its band.
+
 ==========  ======  =========  =========  =========  =========  =========  =========
 group       check   SS block   SS model   SS bare    FF block   FF model   FF bare
 ==========  ======  =========  =========  =========  =========  =========  =========
-dec\_       setup   40.1       34.3       +0.1       207.5      201.6      -0.0
-dec\_       hold    34.6       33.9       +0.0       7.8        7.3        +0.0
-dis\_       setup   50.9       51.8       -0.0       211.4      210.1      +0.0
-dis\_       hold    51.9       50.6       -0.1       26.4       25.4       +0.1
-exe\_       setup   57.4       58.3       -0.1       201.4      202.5      -0.0
-exe\_       hold    34.2       33.1       +0.0       9.8        8.8        +0.1
-cmt\_       setup   126.7      125.0      -0.4       253.8      252.1      -0.4
-cmt\_       hold    118.6      119.6      -0.1       53.7       55.0       -0.1
-ring\_      setup   4536.7     4536.8     +0.0       4754.9     4755.0     +0.1
-ring\_      hold    39.1       39.4       -0.0       11.7       12.0       +0.0
-scan\_      setup   72.5       71.7       -0.3       215.3      213.8      -0.2
-scan\_      hold    34.5       33.4       +0.1       15.9       14.7       +0.0
-core_rst_n  setup   150.2      151.1      -0.0       274.1      275.2      -0.1
-core_rst_n  hold    91.5       90.5       +0.1       35.6       34.5       +0.1
-core_clk    period  30.9       30.2       -0.7       357.9      356.4      -1.6
-ring_clk    period  9363.5     9362.8     -0.8       9674.4     9674.1     -0.3
+dec\_       setup   36.5       24.7       -0.8       181.7      177.9      -0.1
+dec\_       hold    49.0       47.7       +0.0       13.4       12.4       -0.1
+dis\_       setup   47.0       45.0       -2.6       192.1      191.0      +0.0
+dis\_       hold    54.0       52.8       -0.1       18.4       17.4       -0.1
+exe\_       setup   45.4       46.1       +0.2       173.7      174.5      +0.0
+exe\_       hold    33.6       32.5       -0.1       13.2       12.1       -0.1
+cmt\_       setup   79.3       77.6       -0.7       224.0      222.6      -0.4
+cmt\_       hold    132.2      132.8      -0.1       58.4       59.1       -0.1
+ring\_      setup   4588.2     4588.2     -0.8       4782.3     4781.9     -0.4
+ring\_      hold    44.7       44.6       +0.0       13.6       13.5       +0.0
+scan\_      setup   68.5       68.5       -0.4       205.6      204.1      -0.5
+scan\_      hold    35.6       34.4       +0.1       13.8       12.9       -0.0
+core_rst_n  setup   160.7      161.2      +0.0       261.3      262.1      -0.0
+core_rst_n  hold    62.0       61.1       +0.1       19.3       18.3       +0.0
+core_clk    period  17.4       8.9        -8.5       323.8      323.6      -0.2
+ring_clk    period  9332.5     9331.5     -1.0       9668.5     9668.1     -0.3
 ==========  ======  =========  =========  =========  =========  =========  =========
 
 Slacks are in picoseconds.
@@ -514,22 +543,26 @@ tree, section Result).
 
 The netlist leaves the unused read-data bits of the register files
 unconnected (39 of 64 on each rename-record macro and 22 on each retire-record
-macro, 488 pins in all). These are the only drivers without parasitics.
+macro, 488 pins in all). With the outputs of six clock-tree leaf buffers that
+drive no load, these are the 494 drivers without parasitics in the read-back.
 
 Estimates and limits
 --------------------
 
-The block passed sign-off in the release run. For integration the following
-still rest on estimates or on the project's own checks alone:
+The block passed sign-off in the release run, with setup slack of +31.3 ps
+at SS and hold slack of +8.4 ps at FF
+(``build/signoff/rename_retire_1300/report.json``). For integration the
+following still rest on estimates or on the project's own checks alone:
 
-* The macro power is the estimate of 1.8 mW a register file, so every macro
-  and total power figure and the static drop are estimates.
+* The macro power is the estimate of 1.95 mW a register file accessed in
+  every cycle and 0.1 mW deselected, so every macro and total power figure
+  and the static drop are estimates.
 * The register file has a typical timing view only, which is derated by 10%
   at every corner.
 * Sign-off does not judge the timing models against the layout. Only the
-  read-back above does, within its tolerance, and in this run it failed on
-  the ring_clk minimum period without drivers, where the model is the
-  pessimistic side.
+  read-back above does, within its tolerance, and in this run the slow
+  model's ``core_clk`` minimum period without drivers lay 1.5 ps beyond the
+  band, on the pessimistic side.
 * The kit has no layout of the register file.
 * Hold inside the block can be a few picoseconds worse under flat timing at
   the top than in the block's own timing.

@@ -172,6 +172,14 @@ Every run that decided something, in order. Timing is at the slow corner with
      - +8.8
      - 0
      - +12.1
-     - not read
+     - 3 gcell edges over the adjusted capacity, all with free tracks
      - 0 (router)
+     - 12,364
+   * - 019 release 2.0, clean clone of 6ad608b (second call after a full disk)
+     - GDS, sign-off, ``--release``
+     - +31.3
+     - 0
+     - +8.4
+     - 3 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (router, DRC deck on 204 of 260 windows, LVS)
      - 12,364

@@ -10,9 +10,11 @@ ENABLES = {"read": "ren_in", "write": "wen_in"}
 GATED_CLOCKS = {"read": "rclk", "write": "wclk"}
 GROUPS = {"u_rename": "rename records", "u_retire": "retire records"}
 
-# specification's figures for one register file
+# specification's figures for one register file at 1.3 GHz
+# A deselected register file has its clock gated off, so its 0.1 mW is
+# leakage and does not scale with the clock.
 DESELECTED_MW = 0.1
-EVERY_CYCLE_MW = 1.8
+EVERY_CYCLE_MW = 1.95
 
 # the window is not cut at clock edges, so enable and gated clock may part by a cycle at each end
 EDGE_CYCLES = 2.0

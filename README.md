@@ -9,69 +9,105 @@ table, records the group in one row of a reorder buffer held in 16
 redirect or an exception it walks the reorder buffer back from the tail, one
 row a cycle, and restores the map. A control ring on its own 100 MHz clock
 sets the configuration and reads the event counters. The block is one flat
-ASAP7 level, with W = 512 reorder-buffer entries. Release 1.2 runs
-`core_clk` at 1.2 GHz and release 2.0, the speed grade that main builds, at
-1.3 GHz (769.2 ps at SS, 0.63 V, 100 C).
+ASAP7 level with W = 512 reorder-buffer entries. Release 2.0, which main
+builds, runs `core_clk` at 1.3 GHz (769.2 ps at SS, 0.63 V, 100 C);
+release 1.2 ran it at 1.2 GHz.
 
 ![Routed block: rename-record macros along the north edge, retire-record macros at the south corners, keep-out at the north-east corner](doc/layout.png)
 
-The picture shows the release 1.1 layout (commit 5e96325), with routing and the
-power grid left out; the release 1.2 ECO adds 14 cells to it and moves none.
-Release 2.0 keeps its outline, keep-out and pins. The specification is in [doc/](doc/): the design plan
-(`doc/plan.rst`), the interface description (`doc/interface.rst`), the
-integration notes (`doc/integration.rst`) and the design review
-(`doc/design_review.rst`). Runs are recorded in [runs/](runs/). The tools
-that run each step, and everything specific to them, are in
-[tools/](tools/README.rst).
+The picture shows the release 2.0 layout built by the release run of commit
+6ad608b, with routing and the power grid left out. The specification is in
+[doc/](doc/): the design plan (`doc/plan.rst`), the interface description
+(`doc/interface.rst`), the integration notes (`doc/integration.rst`) and the
+design review (`doc/design_review.rst`). Runs are recorded in
+[runs/](runs/). The tools that run each step, and everything specific to
+them, are in [tools/](tools/README.rst).
 
 ## Releases
 
 | release | clock | state | rebuilt by |
 |---|---|---|---|
-| 2.0 | 1.3 GHz | in progress on main, not signed off | `make signoff` on main |
+| 2.0 | 1.3 GHz | sign-off and release bars passed (commit 6ad608b); one own check open | `make signoff` on main |
 | 1.2 | 1.2 GHz | signed off (design commit e3c4213) | `make signoff` on a checkout of commit f8f8ff3 |
 | 1.1 | 1.2 GHz | signed off, superseded by 1.2 | `make signoff` on a checkout of commit 5e96325 |
 
-Release 2.0 folds the retire hold of release 1.2 (CONTROL bit 2,
-`doc/interface.rst`, section Retire hold) into the RTL and implements the
-block again at 1.3 GHz, inside the same outline and with the same pins. The
-core-clock port budgets scale with the period: `dec_` 346 ps, `dis_` 309 ps,
-`exe_` 420 ps and `cmt_` 388 ps. Its sign-off configuration is
-`signoff/rename_retire_1300.toml`. Release 1.2, an ECO on the routed
-database of release 1.1, remains the signed-off release; its records are in
-`runs/017-release-1.2-retire-hold-eco.rst`.
+Release 2.0 holds the retire hold of release 1.2 (CONTROL bit 2, interface
+description, section Retire hold) in its RTL and implements the block again
+at 1.3 GHz inside the same outline, with the same pins. The core-clock port
+budgets scale with the period: `dec_` 346 ps, `dis_` 309 ps, `exe_` 420 ps
+and `cmt_` 388 ps. The decode input and skid registers have a clock gate for
+each 64-bit slot, the clock-tree hook sizes the tree buffers that take hung
+clock gates, and the pin script fixes every pin where release 1.2's
+abstract has it (design plan, sections Clock tree, Timing at 1.3 GHz and
+Floorplan; `runs/018-release-2.0-trials.rst`). Its sign-off configuration
+is `signoff/rename_retire_1300.toml`. Release 1.2, an ECO on the routed
+database of release 1.1, stays the signed-off 1.2 GHz release; its ECO
+stages are at its own commit (`runs/017-release-1.2-retire-hold-eco.rst`).
 
 ## Status of release 2.0
 
-Not signed off. The RTL with the retire hold passes the bench under the new
-configuration; trial layouts at 1.3 GHz come next. What is open stands in
-`signoff/pending`.
+Release 2.0 is commit 6ad608b. `make signoff SIGNOFF_FLAGS=--record` ran on
+a fresh clone with an empty build folder. Its first call built synthesis,
+the layout and the views, and then stopped in the last checks of the
+sign-off run when the machine's disk filled. The same make target, called
+again in that clone, rebuilt nothing but the GDS merge and gave
+**SIGNOFF PASS** for `rename_retire_1300` (28 passed) and recorded its rows
+in `runs/signoff.csv`. `--release` on the same layout then gave
+**SIGNOFF PASS** (29 passed, record 18 of 18). The layout is byte-equal to
+the last trial's, and DRC ran on 204 of the die's 260 windows in ten runs
+with no judged marker (`runs/019-release-2.0.rst`).
+
+Nine of the ten own checks passed: netlist shares, utilization, scan shift
+through 16 chains, reset from unknown on RTL and netlist, the abstract
+against release 1.2's, the shifted-bump drop and the idle and quarter-load
+power. Open:
+
+* The view read-back. Its top session had kept release 1.2's period and
+  budgets and was corrected after the run (commit 9f37150). Read again, one
+  of its 64 rows lies outside its band: the slow timing model's `core_clk`
+  minimum period without drivers leaves 8.5 ps less slack than the block,
+  where 7 ps is allowed. The model errs on the pessimistic side.
+* Six leaf buffers of the clock tree drive no load, left by the hook that
+  re-hangs input-register gates.
+* The locked limits plan 170,000 cells, twice the requirements' estimate of
+  about 85,000, so the size check would pass a far larger netlist.
+* The mutants check's three survivors (numbers 9, 14 and 101, none in a line
+  that release 2.0 changed) have no better test, and the bench is locked.
+* 56 of the die's 260 windows were drawn by no DRC run.
+
+Each open item except the last two stands in `signoff/pending`. Power and
+static-drop figures rest on the specification's macro estimate of 1.95 mW a
+register file and are estimates.
 
 ## Targets and results
 
-Release 1.2 figures are from the clean run of commit d8f8ebf
-(`runs/017-release-1.2-retire-hold-eco.rst`). (e) marks an estimate.
+Release 2.0 figures are from the release run of commit 6ad608b
+(`runs/019-release-2.0.rst`), release 1.2 figures from its clean run of
+commit d8f8ebf (`runs/017-release-1.2-retire-hold-eco.rst`). (e) marks an
+estimate that rests on the macro power estimate.
 
-| target | release 2.0 limit | release 1.2 (1.2 GHz) | release 2.0 (1.3 GHz) |
-|---|---|---|---|
-| clock | 769.2 ps at SS, 0.63 V, 100 C (833.3 ps in 1.2) | setup +41.0 ps (SS), hold +6.7 ps (FF); shift setup +296.7 ps | not measured |
-| full-load power | at most 79.0 mW (70.5 mW in 1.2) | 69.66 mW (e) | not measured |
-| idle standard-cell power | 15% of full load | 9.7% (e) | not measured |
-| quarter-load standard-cell power | 40% of full load | 37.0% (e) | not measured |
-| rename, retire, walk throughput | 7.95, 7.95 micro-ops and 1 row a cycle | 8.0, 8.0, 1.0 | not measured |
-| cells | about 85,000 (W nearest, range 192 to 512) | 78,475 at W = 512 | not measured |
-| outline | die at most 25,003 um2 | core 194.40 x 121.50 um, die 198.72 x 125.82 um | the same (frozen) |
-| abstract | equal to release 1.2 | n/a | not measured |
-| clock-gated flops | 92% | 97.86% | not measured |
-| SLVT cells | 25% | 9.12% | not measured |
-| static IR drop | 2.4% at full load, each rail, nominal and shifted bumps | 1.81% VDD, 1.72% VSS; shifted 1.81%, 1.77% (e) | not measured |
-| DRC | clean | 0 judged markers on 208 of 260 windows | not measured |
-| LVS, routing, electrical | clean | clean | not measured |
-| coverage | 90% lines and branches | 100% and 99.5% | not measured |
-| mutants | 85% of 30, 70% of 20 | 93% and 95% | not measured |
-| scan | 16 chains, chain 15 on ring_clk | 737 to 739 flops and 127 | not measured |
-| reset | no register unknown after reset | RTL and routed netlist | not measured |
-| view read-back | own check | passed | not measured |
+| target | limit (release 2.0) | release 1.2 (1.2 GHz) | release 2.0 (1.3 GHz) | state (2.0) |
+|---|---|---|---|---|
+| clock | 769.2 ps at SS, 0.63 V, 100 C (833.3 ps in 1.2) | setup +41.0 ps (SS), hold +6.7 ps (FF); shift setup +296.7 ps | setup +31.3 ps (SS), hold +8.4 ps (FF); shift setup +294.9 ps | met |
+| port budgets | dec 346, dis 309, exe 420, cmt 388 ps | 375, 335, 455, 420 ps | met in the slack check | met |
+| full-load power | at most 79.0 mW | 69.66 mW (e) | 75.33 mW (e) | met |
+| idle standard-cell power | 15% of full load | 9.7% (e) | IDLE | IDLESTATE |
+| quarter-load standard-cell power | 40% of full load | 37.0% (e) | QUARTER | QUARTERSTATE |
+| rename, retire, walk throughput | 7.95, 7.95 micro-ops and 1 row a cycle | 8.0, 8.0, 1.0 | 8.0, 8.0, 1.0 | met |
+| cells | about 85,000 (W nearest, range 192 to 512) | 78,475 at W = 512 | 78,679 at W = 512 (91,135 placed, 12,363.7 um2) | W = 512 |
+| outline | die at most 25,003 um2 | core 194.40 x 121.50 um, die 198.72 x 125.82 um | the same | met |
+| abstract | equal to release 1.2 (outline and every pin) | n/a | outline and all 1,652 pins equal | met |
+| clock tree | none | skew 52.2 ps, latency 274.9 ps, port skew 26.3 ps (SS) | skew 38.7 ps, latency 286.0 ps, port skew 21.2 ps (SS), 7.43 mW (e) | n/a |
+| clock-gated flops | 92% | 97.86% | 97.86% | met |
+| SLVT cells | 25% | 9.12% | 12.56% | met |
+| static IR drop | 2.4% at full load, each rail, nominal and shifted bumps | 1.81% VDD, 1.72% VSS; shifted 1.81%, 1.77% (e) | 1.87% VDD, 1.84% VSS; shifted 1.86%, 1.87% (e) | met |
+| DRC | clean | 0 judged markers on 208 of 260 windows | 0 judged markers on 204 of 260 windows in 10 runs; router clean | met |
+| LVS, routing, electrical | clean | clean | clean | met |
+| coverage | 90% lines and branches | 100% and 99.5% | 100% and 99.5% | met |
+| mutants | 85% of 30, 70% of 20 | 93% and 95% | 93% and 95% | met |
+| scan | 16 chains, chain 15 on ring_clk | 737 to 739 flops and 127 | 737 to 738 flops and 127, shifted on the routed netlist | met |
+| reset | no register unknown after reset | RTL and routed netlist | RTL and routed netlist | met |
+| view read-back | own check | passed | one row of 64 outside its band (model 8.5 ps pessimistic on the core_clk minimum period, SS, no drivers) | open |
 
 ## Building
 
@@ -83,13 +119,15 @@ every result is rebuilt from the committed files.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: RTL checks, bench and mutants, synthesis, layout through detailed routing, early constraint checks, the floorplan check, the flow gate, equivalence, reset from unknown and scan shift |
+| `make ci` | the test command: RTL checks, bench, coverage and mutants, synthesis, layout through detailed routing, early constraint checks, the floorplan check, the flow gate, equivalence, reset from unknown and scan shift |
 | `make synth` | synthesis of the whole block into `build/synth/` |
 | `make pnr-route` | floorplan, placement, clock tree and routing into `build/pnr/` |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make checks` | the quick own checks (netlist shares, utilization, scan shift, reset from unknown) |
+| `make paths` | failing or near ends of a layout stage by path class |
+| `make timer-table` | sign-off's reported paths beside the flow timer's slack at the same ends |
 | `make census` | cells and area of the routed netlist by origin (synthesis, repair, hold, tree, ports) and hold chains by the pin they end at |
-| `make views` | hand-off views into `build/views/`; `make views-check` reads them back |
+| `make views` | hand-off views into `build/views/`; `make views-check` reads them back and `make abstract` compares the abstract with release 1.2's |
 | `make signoff` | synthesis, layout to GDS, views, the whole sign-off run and every own check; fails unless sign-off says SIGNOFF PASS and every own check passes; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make gds-compare GDS_FIRST=A GDS_SECOND=B` | two GDS streams compared record by record with their dates left out, for comparing two builds of one layout |
 
