@@ -494,6 +494,8 @@ check                    measure                                       passes wh
                          netlist                                       as it entered
 ``reset-sim``,           four-state reset of the RTL and of the        no output bit and no
 ``reset-sim-netlist``    routed netlist                                register unknown
+``abstract``             outline and pins of the built abstract        equal to release 1.2's in
+                         against the table of release 1.2's            outline and every pin
 ``ir-shifted``           static drop with the bump array shifted by    every item of the ir check
                          half a pitch                                  passes
 ``power-ratios``         standard-cell power at idle and at quarter    at most 15% and 40%
