@@ -197,3 +197,12 @@ rows that the record run had written, from 19:07 UTC::
 Release 2.0 therefore passes sign-off and its release bars. Of the own
 checks every one passed but the view read-back, which misses by one row on
 the pessimistic side (section Own checks).
+
+Test command
+------------
+
+``.ci/run`` on a fresh clone of commit cb82af5, with an empty home folder
+and an empty build folder, passed all ten steps in 1,064 s: function (lock,
+design, bench, coverage, mutants), synthesis, netlist shares, layout
+through detailed routing, early checks, the floorplan check, the flow gate,
+equivalence of the routed netlist, reset from unknown and scan shift.
