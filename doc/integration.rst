@@ -249,9 +249,13 @@ full      retire records (8)  99.0%  98.7%  99.0%
 Clocks
 ------
 
-``core_clk`` and ``ring_clk`` are asynchronous to each other. The block
-crosses between them only through its own synchronizers, so the core needs no
-relation between them. The 800 MHz fabric clock does not enter the block.
+``core_clk`` and ``ring_clk`` are asynchronous to each other, and the block
+crosses between them only through its own synchronizers. In functional
+operation ``core_clk`` must run at four to sixteen times the frequency of
+``ring_clk`` (thirteen at 1.3 GHz and 100 MHz). The minimum reset lengths
+and the exact counts under a retire hold are derived over that range (Rename
+and retire partition: design plan, section Resets). The 800 MHz fabric clock
+does not enter the block.
 
 ==========  =================  ============  =================  ================
 clock       functional period  shift period  setup uncertainty  hold uncertainty

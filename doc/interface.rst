@@ -35,6 +35,9 @@ core_rst_n    in         synchronous to core_clk, active low
 ring_rst_n    in         synchronous to ring_clk, active low
 ============  =========  ========================================================
 
+In functional operation ``core_clk`` runs at four to sixteen times the
+frequency of ``ring_clk`` (thirteen at 1.3 GHz and 100 MHz).
+
 Both resets are synchronous. ``core_rst_n`` must be held low for at least 64
 ``core_clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles.
 Either may be asserted alone, in any cycle. The minimum lengths are derived in
@@ -42,10 +45,11 @@ the design plan (section Resets).
 
 A reset of the core domain alone returns every ``core_clk`` register to its
 reset state. Architectural register r maps to tag r, free-list bank s holds
-the tags 64 + s + 8k for k = 0 to 5W/64 - 1 in increasing order, every busy bit is
-clear, the reorder buffer is empty and every event counter is zero. The ring
-node keeps its configuration. A counter snapshot that the ring requested
-when the reset starts still completes. Its value was counted either before
+the tags 64 + s + 8k for k = 0 to 5W/64 - 1 in increasing order, every busy
+bit is clear and every event counter is zero. The reorder buffer is empty, and
+the first group after the reset takes row 0. The ring node keeps its
+configuration. A counter snapshot that the ring requested when the reset
+starts still completes. Its value was counted either before
 the reset or after it, depending on whether the acknowledge had already been
 raised.
 
@@ -254,8 +258,8 @@ three ``core_clk`` cycles of the CONTROL register changing. Below, cycle h is th
 first ``core_clk`` cycle in which the core domain sees the bit set, and
 cycle u the first in which it sees it clear again. A setting that lasts at
 least two ``core_clk`` cycles is always seen; at the specified 100 MHz ring
-clock every setting lasts at least one ``ring_clk`` cycle (twelve
-``core_clk`` cycles).
+clock every setting lasts at least one ``ring_clk`` cycle (thirteen
+``core_clk`` cycles at 1.3 GHz).
 
 A row starts to retire when retire takes it as ready (the first of its three
 retire stages in the design plan) and reads it for commit.
@@ -276,11 +280,11 @@ retire stages in the design plan) and reads it for commit.
    or repeated. If the last completion that the head row needs was presented
    in cycle u - 2 or earlier, the row commits (or reports its exception) in
    cycle u + 4. If it was presented later, the row commits as it would
-   without a hold, no sooner than the Retire rule allows. The rows behind it
-   follow one a cycle as the Retire rule gives. If a walk has not ended by
-   cycle u + 1, including the walk of a redirect presented in cycle u and
-   that of an exception recovery, retire resumes when it ends, at the same
-   latency as after a walk without a hold.
+   without a hold. The rows behind it follow one a cycle as the Retire rule
+   gives. If a walk has not ended by cycle u + 1, including the walk of a
+   redirect presented in cycle u and that of an exception recovery, retire
+   resumes when it ends, at the same latency as after a walk without a hold
+   (Redirects, rule 7).
 4. What goes on. Completions are taken and recorded, and redirects are taken
    and walk as in Redirects. Renaming goes on until the reorder buffer is full
    or a free-list bank that the group in R1 draws from is empty. No tag
@@ -313,9 +317,9 @@ retire stages in the design plan) and reads it for commit.
    neither counts from cycle h + 4 until the cycle after the first commit or
    report after u. A snapshot of either, requested after the CONTROL write
    that set the hold and done before the write that clears it, returns
-   exactly the count of the port's commits or reports up to the hold. The
-   other counters count as without a hold, and snapshots work during a
-   hold.
+   exactly the count of the port's commits or reports up to the hold, the
+   rows of rule 1 included. The other counters count as without a hold, and
+   snapshots work during a hold.
 8. Ring reset. A ring reset returns retire_hold to 0 with the rest of
    CONTROL. The core domain sees the bit clear within three ``core_clk``
    cycles of the ring registers changing, and retirement resumes as in rule
@@ -337,12 +341,12 @@ retire stages in the design plan) and reads it for commit.
    gives. The ring port goes on taking words, so CONTROL can be written
    during a core reset.
 10. Both resets. Together they return the bit to 0 and empty the reorder
-    buffer. The ring reset may end first (at their minimum lengths it lasts
-    40 ns against 53.3 ns), and a CONTROL write taken after it sets the bit
-    again. The hold is then seen as rule 9 gives, or within three
-    ``core_clk`` cycles of the write if that is later, and rows that started
-    to retire before it finish as in rule 1. Without such a write no hold is
-    seen after them.
+    buffer. The ring reset may end first (at their minimum lengths and
+    1.3 GHz it lasts 40 ns against 49.2 ns), and a CONTROL write taken after
+    it sets the bit again. The hold is then seen as rule 9 gives, or within
+    three ``core_clk`` cycles of the write if that is later, and rows that
+    started to retire before it finish as in rule 1. Without such a write no
+    hold is seen after them.
 
 Collisions with the hold are in the table below (Where requests meet).
 
@@ -395,15 +399,17 @@ A snapshot copies one ``core_clk`` counter into SNAP_DATA through a request
 and acknowledge handshake. ``pending`` is set by an accepted request and
 cleared when the value has arrived; ``done`` is set then, and cleared by the
 next accepted request. A snapshot completes within 12 ``ring_clk`` cycles of
-the write while the core domain is out of reset, and stays pending while it
-is in reset. The value is the counter's content in one ``core_clk`` cycle
-between the write and the setting of ``done``; which cycle is not specified.
+the cycle in which the write is presented while the core domain is out of
+reset, and stays pending while it is in reset. The value is the counter's
+content in one ``core_clk`` cycle between the write and the setting of
+``done``; which cycle is not specified.
 Reset values: SNAP_CTRL zero and SNAP_DATA zero after a ring reset.
 
 The configuration reaches the core domain through synchronizers, within three
 ``core_clk`` cycles. Each of the three CONTROL bits has a two-stage
-synchronizer of its own (retire_hold from release 1.2). The handshake and the synchronizers work at any ratio of the two clock
-frequencies.
+synchronizer of its own (retire_hold from release 1.2). The handshake and
+the synchronizers give the timing on this page while ``core_clk`` runs at
+four to sixteen times the frequency of ``ring_clk`` (Clocks and resets).
 
 Event counters, 32 bits each, wrapping, cleared by the core reset, counting on
 ``core_clk`` while count_enable is set. An event is counted one cycle after it
@@ -415,10 +421,15 @@ number  name                 increment in each cycle
 0       renamed_uops         valid slots of the group leaving R1
 1       retired_uops         bits set in ``cmt_valid``
 2       renamed_groups       1 when a group leaves R1
-3       redirects            1 when a redirect is taken (starts or extends a walk)
+3       redirects            1 when a redirect at ``exe_redirect_valid`` is taken
+                             (starts or extends a walk); exception recoveries
+                             are not counted
 4       exceptions           1 when ``cmt_exception`` is set
 5       walk_rows            1 for each row that the walk reads and restores,
-                             a row read again after an extension included
+                             a row read again after an extension included.
+                             R's row is read again when the extending redirect
+                             is presented in cycle c + N or later, with c and
+                             N those of the walk that it extends
 6       free_list_stalls     1 when a group in R1 waits for an empty bank
 7       rob_full_stalls      1 when a group in R1 waits for a free row
 ======  ===================  ====================================================
@@ -458,21 +469,23 @@ Map update
 Busy bits
   The busy bit of a source in a group presented in cycle t reflects every
   completion presented at the ``exe_`` ports up to cycle t - 2. It is clear
-  if the source's tag was not the destination of a live, unfinished entry at
-  that point. Completions presented in cycles t - 1 and t are not reflected;
-  dispatch applies them itself. This holds in every cycle in which the group
-  is presented, so a group that waits on ``dis_ready`` has its busy bits
-  cleared as completions arrive. A source that reads a tag written by an
-  earlier slot of its own group is busy.
+  if the source's tag was not the destination of a live entry that had yet
+  to complete with ``exe_cpl_dst_valid`` at that point. Completions presented
+  in cycles t - 1 and t are not reflected; dispatch applies them itself.
+  This holds in every cycle in which the group is presented, so a group that
+  waits on ``dis_ready`` has its busy bits cleared as completions arrive. A
+  source that reads a tag written by an earlier slot of its own group is
+  busy.
 
 Retire
   Rows commit in order, one a cycle at most, with ``cmt_valid`` high for their
-  live entries. A row commits no sooner than five cycles after the completion
-  that finished it was presented. While no walk runs, no retire hold is seen
-  and the rows finish in order, one row commits in every cycle. A row with no
-  live entry passes through retire in one cycle without a commit. From
-  release 1.2 a retire hold stops retirement at a row boundary (see Retire
-  hold).
+  live entries. A row commits six cycles after the completion that finished
+  it was presented, or in the cycle after the row ahead of it if that is
+  later, except while a walk, an exception report or a retire hold stops
+  retire. While no walk runs, no retire hold is seen and the rows finish in
+  order, one row commits in every cycle. A row with no live entry passes
+  through retire in one cycle without a commit. From release 1.2 a retire
+  hold stops retirement at a row boundary (see Retire hold).
 
 Redirects
 ---------
@@ -502,11 +515,15 @@ squashed; R and the entries older than it are kept.
    groups with no valid slot), provided decode presents it by cycle c + N + 3, a row is free
    after the walk, and dispatch and the banks do not stop it. The implementation takes N + 6.
 6. A row commits while a walk runs only for entries older than or equal to R.
+7. After a walk, the head row, once finished, commits no later than cycle
+   c + N + 8, with c and N as in rule 5 for the last redirect or exception
+   report that started or extended the walk.
 
 A second redirect while a walk runs:
 
 * naming an entry older than the current R extends the walk to the new entry,
-  and rows 1 to 3 apply again from its own cycle;
+  and rules 1 to 3 and 5 apply again from its own cycle, with N counted from
+  the new entry's row;
 * naming R itself or a younger entry, live or squashed, is ignored.
 
 Exceptions
@@ -532,7 +549,7 @@ case                                                    outcome
 ======================================================  ====================================================
 two completions for one entry in one cycle              not allowed; the entry is done, flags are ORed
 completion of an entry and retire of its row            the completion is seen first; the row commits
-                                                        five or more cycles after it was presented
+                                                        six or more cycles after it was presented
 busy set and clear of one tag in one cycle              the set wins; a clear of a tag that is being
                                                         allocated cannot occur for a live entry
 rename write and walk write to one map entry            never in one cycle: no group leaves R1 while a
@@ -546,7 +563,9 @@ redirect during a walk, same or younger                 ignored
 redirect and exception at the head in one cycle         the older of the two entries decides; a younger
                                                         exception is squashed, an older one recovers
 retire push and walk push to one bank                   never in one cycle: retire stops while a walk
-                                                        runs
+                                                        runs, and the old tags of rows that commit
+                                                        during a walk enter the bank ahead of the
+                                                        walk's tags
 retire hold (1.2) and a row in the retire stages        the row finishes, or is squashed behind an
                                                         exception report (Retire hold, rule 1)
 retire hold (1.2) and an exception at the head          the report waits until the hold clears

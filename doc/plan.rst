@@ -60,22 +60,55 @@ only on its own domain. ``core_rst_n`` is registered at its pin and the
 registered copy resets the core registers, so the pin keeps its budget of
 half a cycle and the reset tree has a whole cycle.
 
-The core reset must be at least 64 ``core_clk`` cycles (49.2 ns at 1.3 GHz) long. One
-cycle clears every core register, but a reset must also let a pending ring
-capture finish before the snapshot register can be reloaded. The snapshot
-data register has no reset and is loaded only when a new request is seen.
-After the acknowledge rises, the ring side captures the data within three
-``ring_clk`` cycles (two synchronizer stages and the capture edge, 30 ns).
-A core reset that starts in that window drops the acknowledge, and when it
-ends the core side may see the still-high request as new and reload the
-register. With 64 cycles (49.2 ns) of reset, the capture has finished before
-that reload. The request synchronizer's two stages (2 cycles) are covered as
-well.
+The minimum lengths are derived over the supported clock ratio, in which
+``core_clk`` runs at four to sixteen times the frequency of ``ring_clk``.
+Each synchronizer is allowed one cycle more than its two stages, for a first
+stage that samples its input as it changes.
 
-The ring reset must be at least 4 ``ring_clk`` cycles (40 ns). It clears the
-ring registers in one cycle; the core side needs three ``core_clk`` cycles
-(2.3 ns) to see the request fall, and the ring side's acknowledge
-synchronizer two ``ring_clk`` cycles to follow the core.
+The core reset must be at least 64 ``core_clk`` cycles (49.2 ns at 1.3 GHz)
+long. One cycle clears every core register, but a reset must also let a
+pending ring capture finish before the snapshot register can be reloaded.
+The snapshot data register has no reset and is loaded only when a new
+request is seen. After the acknowledge rises, the ring side captures the
+data within four ``ring_clk`` cycles (three for the acknowledge synchronizer
+and one for the capture edge). A core reset that starts in that window drops
+the acknowledge, and when it ends the core side may see the still-high
+request as new and reload the register. The reload comes three cycles after
+the reset ends at the earliest (the registered pin and the two stages of the
+request synchronizer), so a reset of L cycles that starts as the acknowledge
+rises keeps the register unchanged for L + 3 cycles. At sixteen times the
+ring clock the window is 64 ``core_clk`` cycles, which needs L of at least
+62. With 64 cycles the reload comes three cycles after the last capture at
+that ratio, and 15 cycles after it at 1.3 GHz, where the window is 52
+cycles.
+
+The ring reset must be at least 4 ``ring_clk`` cycles (40 ns). Its first
+cycle clears the request, the counter number and the acknowledge
+synchronizer. The ring raises a new request two cycles after the reset ends
+at the earliest, and only once its synchronizer, which restarts at the edge
+that ends the reset, shows the acknowledge low. The core side must therefore
+have dropped the acknowledge of the old request by that edge, or a late
+acknowledge would be taken for the new request with the value loaded for the
+old one. The core sees the request fall within three ``core_clk`` cycles and
+drops the acknowledge in the next, four ``core_clk`` cycles in all. At four
+times the ring clock that is one ``ring_clk`` cycle, so 4 cycles of reset
+leave three to spare, and at 1.3 GHz it is 3.1 ns.
+
+The same range keeps the counters of a retire hold exact (Interface of the
+rename and retire partition, section Retire hold, rule 7). CONTROL changes
+one edge after the input register takes the write. A SNAP_CTRL write
+presented in the next ring cycle at the earliest reaches the input register
+on that same edge, sets ``pending`` on the next and raises the request on
+the one after, so the request rises at least two ``ring_clk`` cycles after
+CONTROL changes. The core sees the hold within three ``core_clk`` cycles of
+the change (cycle h), the rows of rule 1 commit by cycle h + 2, and the
+counter takes their last commit at the end of h + 3, at most seven
+``core_clk`` cycles after the change. The core loads the snapshot register
+on the third ``core_clk`` edge after the request rises, with the count as
+left by the second, which comes more than two ``ring_clk`` cycles and one
+``core_clk`` cycle after the change. The rule therefore needs a ratio of at
+least three, and at four times the ring clock it has two ``core_clk`` cycles
+to spare.
 
 Every clock gate's enable includes its domain's reset (``enable |
 !rst_n``), so registers behind a closed gate still take their reset.

@@ -91,8 +91,8 @@ estimate that rests on the macro power estimate.
 | clock | 769.2 ps at SS, 0.63 V, 100 C (833.3 ps in 1.2) | setup +41.0 ps (SS), hold +6.7 ps (FF); shift setup +296.7 ps | setup +31.3 ps (SS), hold +8.4 ps (FF); shift setup +294.9 ps | met |
 | port budgets | dec 346, dis 309, exe 420, cmt 388 ps | 375, 335, 455, 420 ps | met in the slack check | met |
 | full-load power | at most 79.0 mW | 69.66 mW (e) | 75.33 mW (e) | met |
-| idle standard-cell power | 15% of full load | 9.7% (e) | IDLE | IDLESTATE |
-| quarter-load standard-cell power | 40% of full load | 37.0% (e) | QUARTER | QUARTERSTATE |
+| idle standard-cell power | 15% of full load | 9.7% (e) | 11.8% (e) | met |
+| quarter-load standard-cell power | 40% of full load | 37.0% (e) | 38.9% (e) | met |
 | rename, retire, walk throughput | 7.95, 7.95 micro-ops and 1 row a cycle | 8.0, 8.0, 1.0 | 8.0, 8.0, 1.0 | met |
 | cells | about 85,000 (W nearest, range 192 to 512) | 78,475 at W = 512 | 78,679 at W = 512 (91,135 placed, 12,363.7 um2) | W = 512 |
 | outline | die at most 25,003 um2 | core 194.40 x 121.50 um, die 198.72 x 125.82 um | the same | met |
