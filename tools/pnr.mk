@@ -39,9 +39,13 @@ $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
 	cp $< $@
 	rm -f $(PNR_RESULTS)/1_synth.odb
 
-$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC)
+# The constraints source the period file beside them, so it goes with the copy.
+PNR_SDC_PERIODS = $(dir $(PNR_SDC))periods.tcl
+
+$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) $(PNR_SDC_PERIODS)
 	mkdir -p $(@D)
 	cp $< $@
+	cp $(PNR_SDC_PERIODS) $(@D)/periods.tcl
 	rm -f $(PNR_RESULTS)/1_synth.odb
 
 $(PNR_WORK)/floorplan.mk: $(PNR_NETLIST) flow/floorplan.py

@@ -25,7 +25,7 @@ $(SYNTH_DIR)/rtl.f: $(RTL_FILES)
 	mkdir -p $(@D)
 	printf '%s\n' $(abspath $(RTL_FILES)) > $@
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/rtl.f $(SYNTH_SDC) tools/synth.tcl
+$(SYNTH_NETLIST): $(SYNTH_DIR)/rtl.f $(SYNTH_SDC) $(dir $(SYNTH_SDC))periods.tcl tools/synth.tcl
 	rm -f $@
 	/usr/bin/time -f 'elapsed %e s, peak %M kB' \
 	  gatesyn tools/synth.tcl top=$(TOP) window=$(WINDOW) threads=$(THREADS) files=$(SYNTH_DIR)/rtl.f \
