@@ -120,6 +120,20 @@ signoff-run: $(MACRO_LIB_COPY)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_RUN) | tee $(CHECKS_DIR)/signoff.log; \
 	  grep -q '^SIGNOFF PASS' $(CHECKS_DIR)/signoff.log
 
+# worst setup and hold from scan_en to each clock in shift mode, on the
+# routed netlist and the parasitics of a sign-off run
+PORT_RUN ?= $(SIGNOFF_OUT)/$(SIGNOFF_RUN)
+
+scan-enable-slacks:
+	for corner in SS FF; do \
+	  libs="$(PNR_SLOW_LIBS)"; [ $$corner = FF ] && libs="$(PNR_FAST_LIBS)"; \
+	  PORT_LIBS="$$libs" PORT_NETLIST=$(PORT_RUN)/layout/final.v PORT_TOP=rename_retire \
+	    PORT_SPEF=$(PORT_RUN)/parasitics/$$corner.spef PORT_SDC=constraints/shift.sdc PORT_NAME=scan_en \
+	    timeout 1200 sta -no_init -no_splash -exit scripts/port_slacks.tcl > $(CHECKS_DIR)/port_slacks_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/port_slacks_$$corner.log; exit 1; }; \
+	  sed -n "s/^PORT/$$corner/p" $(CHECKS_DIR)/port_slacks_$$corner.log; \
+	done
+
 # synthesis, layout and views from the sources, then sign-off and every own check
 signoff: $(MACRO_LIB_COPY)
 	$(MAKE) synth
@@ -141,4 +155,5 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: census macro-lib help bench function layout route gds early check-floorplan checks own-checks ir-shifted \
-	netlist-synth netlist-routed utilization views-read-back abstract signoff-run equiv-final signoff gds-compare ci
+	netlist-synth netlist-routed utilization views-read-back abstract signoff-run scan-enable-slacks equiv-final signoff \
+	gds-compare ci

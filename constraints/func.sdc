@@ -3,7 +3,8 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # clocks
-set core_period 769.2
+source [file join [file dirname [info script]] periods.tcl]
+set core_period $functional_core_period
 set ring_period 10000.0
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]

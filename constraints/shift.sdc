@@ -15,9 +15,6 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# scan_en is held high while the chains shift, which selects the scan inputs and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
@@ -56,12 +53,27 @@ set ring_budget [expr {0.4 * $ring_period}]
 set ring_in [get_ports {ring_in_* ring_rst_n scan_in[15]}]
 set_input_delay {*}$ring -max $ring_budget $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
+
 set ring_out [get_ports {ring_out_* scan_out[15]}]
 set_output_delay {*}$ring -max $ring_budget $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
+# scan enable
+# scan_en is left free in this mode, so that its paths into the scan flops and clock gates of both domains are
+# timed. The tester drives it within the shift budget of each clock.
+set_input_delay {*}$ring -max $ring_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+
+# The registers of each domain take scan_en against their own clock. Launched against the other clock, it is
+# bounded by one shift period, the least time that the tester holds it.
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk] \
+  $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk] \
+  $ring_period
+
 # crossings
-set crossing_bound 833.3
+source [file join [file dirname [info script]] periods.tcl]
+set crossing_bound $functional_core_period
 
 # The configuration bits and the snapshot request enter core_clk through two-stage synchronizers, and the counter
 # number is held stable while the request is high. One functional core_clk period bounds the skew between these

@@ -83,7 +83,8 @@ foreach pin [lrange [concat $only_lef $only_liberty] 0 19] {
 }
 
 # clocks and port budgets
-set core_period 769.2
+source constraints/periods.tcl
+set core_period $functional_core_period
 set ring_period 10000.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

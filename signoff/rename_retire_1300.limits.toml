@@ -5,8 +5,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 85,000 cells; this is the ceiling, twice the estimate
-cells = 170000
+# the requirements' planned size of about 85,000 cells
+cells = 85000
 
 [limits]
 # 3% of the supply at 1.25 times full-load power; static drop is linear in current,
