@@ -19,9 +19,12 @@ VIEW_SCRIPTS = scripts/write_views.tcl
 
 # The timing views are written without the driving cells, which would
 # otherwise count the driver's delay into every arc.
-$(VIEW_DIR)/timing_model.sdc: $(PNR_SDC) $(PNR_SDC_PERIODS)
+$(VIEW_DIR)/periods.tcl: $(PNR_SDC_PERIODS)
 	mkdir -p $(@D)
-	cp $(PNR_SDC_PERIODS) $(@D)/periods.tcl
+	cp $< $@
+
+$(VIEW_DIR)/timing_model.sdc: $(PNR_SDC) $(VIEW_DIR)/periods.tcl
+	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	grep -q '^set_driving_cell' $<
 	! grep -q 'set_driving_cell' $@
