@@ -1,4 +1,4 @@
-# worst setup and hold slack from one input port to the registers of each clock
+# worst setup and hold slack from one input port to the registers of each clock, over every path group
 foreach library $::env(PORT_LIBS) {
   read_liberty $library
 }
@@ -16,6 +16,11 @@ foreach clock [all_clocks] {
       error "no $check path from $::env(PORT_NAME) to [get_name $clock]"
     }
     set path [lindex $paths 0]
+    foreach other $paths {
+      if {[get_property $other slack] < [get_property $path slack]} {
+        set path $other
+      }
+    }
     puts [format "PORT\t%s\t%s\t%s\t%.1f\t%s" $::env(PORT_NAME) [get_name $clock] $check \
       [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   }
