@@ -84,9 +84,11 @@ First round
      - medium
      - The locked cell ceiling allows a netlist far above what sign-off fits
        on the machine in one level.
-     - The ceiling stays. W may go below its range if W = 192 still exceeds
-       110,000 cells.
-     - the first synthesis, recorded in the run table with W
+     - The locked limits now plan 85,000 cells, the requirements' estimate,
+       and the size check allows 1.5 times that. W may go below its range
+       if W = 192 still exceeds 110,000 cells.
+     - the first synthesis, recorded in the run table with W; the size
+       check of every whole sign-off run
    * - DR9
      - medium
      - One south row of eight macros always covers the middle of the south
@@ -377,3 +379,40 @@ third trial layout with sign-off's parasitics.
        paths within 23.1 ps of the critical one.
      - Sentence corrected.
      - no run, a correction of the text
+
+Release 2.0 constraints
+-----------------------
+
+The delivered constraints were read against the specification's port
+budgets and the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR31
+     - high
+     - Both modes held ``scan_en`` by case analysis (0 in functional
+       operation, 1 in shift), so its input delays timed nothing. No setup
+       or hold check reached the scan enables of the scan flops or the test
+       enables of the clock gates at any corner, and the delivered
+       shift-mode constraints would leave the net untimed at the top too.
+     - The shift-mode constraints leave ``scan_en`` free with the shift
+       budget against each clock. A register takes it against its own
+       domain's clock, and a launch against the other clock is bounded by
+       one shift period. The flow's constraints still hold it at 0, so its
+       hold paths rely on the buffer tree that repair builds for its load.
+     - sign-off's slack and constrained checks in shift mode;
+       ``make scan-enable-slacks`` for the figures in the integration notes
+   * - DR32
+     - low
+     - The shift-mode constraints bounded the crossings by 833.3 ps, release
+       1.2's period, and called it one functional period. The functional
+       mode's tighter bound covered the same paths, so none escaped.
+     - Both modes take the functional period from one file.
+     - sign-off's sdc and slack checks in shift mode

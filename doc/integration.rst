@@ -8,17 +8,12 @@ block's clock arrival. Release 2.0 runs ``core_clk`` at 769.2 ps (1.3 GHz)
 inside the outline and with the pins of release 1.2.
 
 The figures of the layout come from the release run of release 2.0 at commit
-6ad608b, in which ``make signoff SIGNOFF_FLAGS=--record`` built synthesis,
-the layout and the views from a clean clone. The build disk filled during
-its first sign-off run, so ``make signoff`` was started again in the same
-clone. That second call kept synthesis, the layout and the views, wrote the
-GDS again, passed the whole sign-off run (SIGNOFF PASS, 28 checks passed,
-``build/checks/signoff.log``) and ran the project's own checks. Nine of the
-ten own checks passed. The view read-back failed, because its top session
-still held the clock and budgets of release 1.2, and failed again on one
-row once that was mended (section Timing model read-back), so ``make
-signoff`` ended with a non-zero status. Each measured
-figure below names the output of that run that it comes from.
+ce812f5, in which ``make signoff SIGNOFF_FLAGS=--record`` built synthesis,
+the layout and the views from a clean clone and passed the whole sign-off
+run (SIGNOFF PASS, 28 checks passed, ``build/checks/signoff.log``). Nine of
+the ten own checks passed. The view read-back failed on one row (section
+Timing model read-back), so ``make signoff`` ended with a non-zero status.
+Each measured figure below names the output of that run that it comes from.
 
 Changes from release 1.2
 ------------------------
@@ -367,11 +362,16 @@ input is driven by ``BUFx2_ASAP7_75t_L`` and each output carries 5 fF.
      - in, out
      - 4 ns
      - 4 ns
-   * - ``core_rst_n``, ``scan_en``, chains 0 to 14
+   * - ``core_rst_n``, chains 0 to 14
      - north
      - in, out
      - 384.6 ps (half of core_clk)
      - 4 ns
+   * - ``scan_en``
+     - north
+     - in
+     - held at 0
+     - 4 ns against each clock
    * - ``ring_rst_n``, chain 15
      - north
      - in, out
@@ -460,6 +460,26 @@ chain  clock     flops  at ``scan_out``
 15     ring_clk  127    inverted
 =====  ========  =====  ===============
 
+In the shift mode ``scan_en`` itself is timed, from the mean clock arrival
+of each domain with a hold budget of zero, into the scan flops and the test
+enables of the clock gates. The registers of each domain take it against
+their own clock. Launched against the other clock, it is bounded by one
+shift period (``set_max_delay -ignore_clock_latency`` through the port in
+the delivered shift-mode constraints). The worst slacks on the release
+run's routed netlist and parasitics (``make scan-enable-slacks``) are:
+
+========  ======  ==========  ========
+clock     corner  setup       hold
+========  ======  ==========  ========
+core_clk  SS      3,859.4 ps  17.5 ps
+core_clk  FF      4,909.5 ps  6.2 ps
+ring_clk  SS      4,245.3 ps  312.9 ps
+ring_clk  FF      5,120.8 ps  164.3 ps
+========  ======  ==========  ========
+
+The shortest hold path ends at a rename-record flop of bank 7, whose clock
+arrives 34 ps after the reference register's. Sign-off reads it as 6.1 ps.
+
 Timing model read-back
 ----------------------
 
@@ -504,16 +524,10 @@ The rows below are written by ``scripts/read_views.py --rst`` from the
 read-back of the release run's views. The bare columns give the model's slack
 less the block's without drivers.
 
-In the release run the read-back failed first because its top session
-(``scripts/read_views_top.tcl``) still set release 1.2's ``core_clk`` period
-of 833.3 ps and release 1.2's port budgets, so every model figure that
-depends on them came out 23 to 64 ps above the block's. Commit 9f37150
-brought the session to 769.2 ps and the scaled budgets, and the read-back of
-the same views was run again with it. One row then stays outside its band:
-the model's ``core_clk`` minimum period at SS without drivers leaves 8.5 ps
-less slack than the block's worst register path, where the band allows
-7 ps. The model is the pessimistic side there, and every other row lies in
-its band.
+One row lies outside its band: the model's ``core_clk`` minimum period at
+SS without drivers leaves 8.5 ps less slack than the block's worst register
+path, where the band allows 7 ps. The model is the pessimistic side there,
+and every other row lies in its band.
 
 ==========  ======  =========  =========  =========  =========  =========  =========
 group       check   SS block   SS model   SS bare    FF block   FF model   FF bare
@@ -554,9 +568,10 @@ Estimates and limits
 --------------------
 
 The block passed sign-off in the release run, with setup slack of +31.3 ps
-at SS and hold slack of +8.4 ps at FF
-(``build/signoff/rename_retire_1300/report.json``). For integration the
-following still rest on estimates or on the project's own checks alone:
+at SS and hold slack of +8.4 ps at FF in functional operation and +6.1 ps
+at FF in the shift mode (``build/signoff/rename_retire_1300/report.json``).
+For integration the following still rest on estimates or on the project's
+own checks alone:
 
 * The macro power is the estimate of 1.95 mW a register file accessed in
   every cycle and 0.1 mW deselected, so every macro and total power figure

@@ -49,8 +49,13 @@ and the snapshot acknowledge (core to ring), each through the synchronizer
 wrapper. The snapshot data is held stable by the handshake and captured in
 the ring domain only after the synchronized acknowledge is seen.
 
-In the shift mode both clocks run at 10 ns and ``scan_en`` is 1. Setup
-uncertainty is 25 ps and hold uncertainty 8 ps in both modes.
+In the shift mode both clocks run at 10 ns and ``scan_en`` is 1 while the
+chains shift. Its constraints leave ``scan_en`` free, so that its own paths
+into the scan flops and clock gates are timed, against ``core_clk`` for the
+core's registers and against ``ring_clk`` for the ring node's. They bound
+the crossings by the functional ``core_clk`` period, which both modes take
+from one file (``constraints/periods.tcl``). Setup uncertainty is 25 ps and
+hold uncertainty 8 ps in both modes.
 
 Resets
 ------
@@ -351,7 +356,7 @@ from ports                       input register gates; ``exe_cpl_valid``   each 
                                  to the completion port gates (-32.7 ps)
 decode input           -13.4 ps  ``dec_valid`` through the bus mask to     clock tree (input registers at the new mean)
                                  the input register
-func-mode scan input   -11.6 ps  ``scan_in[8]`` to its first flop         placement and repair once the tree is right
+func-mode scan input   -11.6 ps  ``scan_in[8]`` to its first flop          placement and repair once the tree is right
 map-table loop         -1.7 ps   map entry to a rename record              sizing
 completion input       -1.4 ps   ``exe_redirect_valid`` to its register    sizing
 walk loop, busy-table  met       walk restore to the map table;            sizing (-8.5 and -22.3 ps before repair)
@@ -419,8 +424,12 @@ only.
 Hold, scan shift and the clock edges
   Hold is repaired at both corners to 9 ps, and to 12 ps on the routed
   wires, as in release 1.2. The shift mode runs both clocks at 10 ns, so
-  its setup has hundreds of picoseconds in hand and its hold paths are the
-  scan links, which the same repair covers. The tree's slew aim of 65 ps at
+  its setup has hundreds of picoseconds in hand. Its hold paths are the
+  scan links, which the same repair covers, and the paths from ``scan_en``,
+  which the flow's constraints hold at 0 and so leave unrepaired. The
+  buffer tree that repair builds for the net's load gives them their delay,
+  and the shortest has 6.1 ps of hold at FF (integration notes, section
+  Scan). The tree's slew aim of 65 ps at
   SS is met at the register clock pins. The gates hung from the first-level
   nets lie at the far end of long wires, and the rename-record macro gates
   of banks 5 to 7 see 105 to 111 ps at SS, because a driver is sized by the

@@ -183,3 +183,11 @@ Every run that decided something, in order. Timing is at the slow corner with
      - 3 gcell edges over the adjusted capacity, all with free tracks
      - 0 (router, DRC deck on 204 of 260 windows, LVS)
      - 12,364
+   * - 020 release 2.0, shift-mode ``scan_en`` timed, clean clone of ce812f5
+     - GDS, sign-off, ``--release``
+     - +31.3
+     - 0
+     - +6.1 (shift, ``scan_en``); +8.4 (func)
+     - 3 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (router, DRC deck on 204 of 260 windows, LVS)
+     - 12,364

@@ -21,15 +21,15 @@ rename_retire_1300,bench_walk_rows_per_cycle,1
 rename_retire_1300,cell_area_um2,12363.7
 rename_retire_1300,core_area_um2,23619.6
 rename_retire_1300,die_area_um2,25003
-rename_retire_1300,excepted_endpoints,276
-rename_retire_1300,exceptions,10
-rename_retire_1300,hold_slack_ns,0.008364
-rename_retire_1300,max_delays_ns,1.6025
+rename_retire_1300,excepted_endpoints,35691
+rename_retire_1300,exceptions,11
+rename_retire_1300,hold_slack_ns,0.006134
+rename_retire_1300,max_delays_ns,10.7692
 rename_retire_1300,period_ns,0.7692
 rename_retire_1300,power_mw,75.3276
 rename_retire_1300,setup_slack_ns,0.031289
 rename_retire_1300,synth_cells,78679
-rename_retire_1300,timed_endpoints,49294
+rename_retire_1300,timed_endpoints,61099
 rename_retire_1300,wire_length_um,886538
 rename_retire_eco,bench_rename_uops_per_cycle,8
 rename_retire_eco,bench_retire_uops_per_cycle,8

@@ -15,8 +15,8 @@ release 1.2 ran it at 1.2 GHz.
 
 ![Routed block: rename-record macros along the north edge, retire-record macros at the south corners, keep-out at the north-east corner](doc/layout.png)
 
-The picture shows the release 2.0 layout built by the release run of commit
-6ad608b, with routing and the power grid left out. The specification is in
+The picture shows the release 2.0 layout, with routing and the power grid
+left out. The specification is in
 [doc/](doc/): the design plan (`doc/plan.rst`), the interface description
 (`doc/interface.rst`), the integration notes (`doc/integration.rst`) and the
 design review (`doc/design_review.rst`). Runs are recorded in
@@ -27,7 +27,7 @@ them, are in [tools/](tools/README.rst).
 
 | release | clock | state | rebuilt by |
 |---|---|---|---|
-| 2.0 | 1.3 GHz | sign-off and release bars passed (commit 6ad608b); one own check open | `make signoff` on main |
+| 2.0 | 1.3 GHz | sign-off and release bars passed (commit ce812f5); one own check open | `make signoff` on main |
 | 1.2 | 1.2 GHz | signed off (design commit e3c4213) | `make signoff` on a checkout of commit f8f8ff3 |
 | 1.1 | 1.2 GHz | signed off, superseded by 1.2 | `make signoff` on a checkout of commit 5e96325 |
 
@@ -46,58 +46,59 @@ stages are at its own commit (`runs/017-release-1.2-retire-hold-eco.rst`).
 
 ## Status of release 2.0
 
-Release 2.0 is commit 6ad608b. `make signoff SIGNOFF_FLAGS=--record` ran on
-a fresh clone with an empty build folder. Its first call built synthesis,
-the layout and the views, and then stopped in the last checks of the
-sign-off run when the machine's disk filled. The same make target, called
-again in that clone, rebuilt nothing but the GDS merge and gave
+Release 2.0 is commit ce812f5. Its layout is that of commit 6ad608b, the
+first release 2.0 run: the routed database and DEF have the same MD5 and
+the GDS streams are equal record for record. The shift-mode constraints now
+time `scan_en` against both clocks and bound the crossings by the
+functional period, and the locked limits plan 85,000 cells.
+
+`make signoff SIGNOFF_FLAGS=--record` ran on a fresh clone and gave
 **SIGNOFF PASS** for `rename_retire_1300` (28 passed) and recorded its rows
 in `runs/signoff.csv`. `--release` on the same layout then gave
-**SIGNOFF PASS** (29 passed, record 18 of 18). The layout is byte-equal to
-the last trial's, and DRC ran on 204 of the die's 260 windows in ten runs
-with no judged marker (`runs/019-release-2.0.rst`).
+**SIGNOFF PASS** (29 passed, record 18 of 18). DRC ran on 204 of the die's
+260 windows in ten runs on this layout with no judged marker
+(`runs/020-release-2.0-shift-scan-enable.rst`, `runs/019-release-2.0.rst`).
 
 Nine of the ten own checks passed: netlist shares, utilization, scan shift
 through 16 chains, reset from unknown on RTL and netlist, the abstract
 against release 1.2's, the shifted-bump drop and the idle and quarter-load
 power. Open:
 
-* The view read-back. Its top session had kept release 1.2's period and
-  budgets and was corrected after the run (commit 9f37150). Read again, one
-  of its 64 rows lies outside its band: the slow timing model's `core_clk`
-  minimum period without drivers leaves 8.5 ps less slack than the block,
-  where 7 ps is allowed. The model errs on the pessimistic side.
+* The view read-back. One of its 64 rows lies outside its band: the slow
+  timing model's `core_clk` minimum period without drivers leaves 8.5 ps
+  less slack than the block, where 7 ps is allowed. The model errs on the
+  pessimistic side.
 * Six leaf buffers of the clock tree drive no load, left by the hook that
   re-hangs input-register gates.
-* The locked limits plan 170,000 cells, twice the requirements' estimate of
-  about 85,000, so the size check would pass a far larger netlist.
-* The mutants check's three survivors (numbers 9, 14 and 101, none in a line
-  that release 2.0 changed) have no better test, and the bench is locked.
+* The mutants check's three survivors (numbers 9, 14 and 101) have no
+  better test, and the bench is locked.
 * 56 of the die's 260 windows were drawn by no DRC run.
+* `scan_en` is timed only in sign-off. The flow's constraints hold it at 0,
+  so its hold paths get no repair; the worst has 6.1 ps at FF.
 
-Each open item except the last two stands in `signoff/pending`. Power and
-static-drop figures rest on the specification's macro estimate of 1.95 mW a
-register file and are estimates.
+The first two stand in `signoff/pending`. Power and static-drop figures
+rest on the specification's macro estimate of 1.95 mW a register file and
+are estimates.
 
 ## Targets and results
 
-Release 2.0 figures are from the release run of commit 6ad608b
-(`runs/019-release-2.0.rst`), release 1.2 figures from its clean run of
+Release 2.0 figures are from the release run of commit ce812f5
+(`runs/020-release-2.0-shift-scan-enable.rst`), release 1.2 figures from its clean run of
 commit d8f8ebf (`runs/017-release-1.2-retire-hold-eco.rst`). (e) marks an
 estimate that rests on the macro power estimate.
 
 | target | limit (release 2.0) | release 1.2 (1.2 GHz) | release 2.0 (1.3 GHz) | state (2.0) |
 |---|---|---|---|---|
-| clock | 769.2 ps at SS, 0.63 V, 100 C (833.3 ps in 1.2) | setup +41.0 ps (SS), hold +6.7 ps (FF); shift setup +296.7 ps | setup +31.3 ps (SS), hold +8.4 ps (FF); shift setup +294.9 ps | met |
+| clock | 769.2 ps at SS, 0.63 V, 100 C (833.3 ps in 1.2) | setup +41.0 ps (SS), hold +6.7 ps (FF); shift setup +296.7 ps | setup +31.3 ps (SS), hold +8.4 ps (FF); shift setup +230.8 ps, shift hold +6.1 ps (FF, `scan_en`) | met |
 | port budgets | dec 346, dis 309, exe 420, cmt 388 ps | 375, 335, 455, 420 ps | met in the slack check | met |
 | full-load power | at most 79.0 mW | 69.66 mW (e) | 75.33 mW (e) | met |
 | idle standard-cell power | 15% of full load | 9.7% (e) | 11.8% (e) | met |
 | quarter-load standard-cell power | 40% of full load | 37.0% (e) | 38.9% (e) | met |
 | rename, retire, walk throughput | 7.95, 7.95 micro-ops and 1 row a cycle | 8.0, 8.0, 1.0 | 8.0, 8.0, 1.0 | met |
-| cells | about 85,000 (W nearest, range 192 to 512) | 78,475 at W = 512 | 78,679 at W = 512 (91,135 placed, 12,363.7 um2) | W = 512 |
+| cells | about 85,000 (W nearest, range 192 to 512); the size check allows 127,500 | 78,475 at W = 512 | 78,679 at W = 512 (91,135 placed, 12,363.7 um2) | W = 512 |
 | outline | die at most 25,003 um2 | core 194.40 x 121.50 um, die 198.72 x 125.82 um | the same | met |
 | abstract | equal to release 1.2 (outline and every pin) | n/a | outline and all 1,652 pins equal | met |
-| clock tree | none | skew 52.2 ps, latency 274.9 ps, port skew 26.3 ps (SS) | skew 38.7 ps, latency 286.0 ps, port skew 21.2 ps (SS), 7.43 mW (e) | n/a |
+| clock tree | none | skew 52.2 ps, latency 274.9 ps, port skew 26.3 ps (SS) | skew 38.7 ps, latency 286.0 ps, port skew 21.2 ps (SS; 26.7 ps in shift with the `scan_en` registers), 7.43 mW (e) | n/a |
 | clock-gated flops | 92% | 97.86% | 97.86% | met |
 | SLVT cells | 25% | 9.12% | 12.56% | met |
 | static IR drop | 2.4% at full load, each rail, nominal and shifted bumps | 1.81% VDD, 1.72% VSS; shifted 1.81%, 1.77% (e) | 1.87% VDD, 1.84% VSS; shifted 1.86%, 1.87% (e) | met |
@@ -105,7 +106,7 @@ estimate that rests on the macro power estimate.
 | LVS, routing, electrical | clean | clean | clean | met |
 | coverage | 90% lines and branches | 100% and 99.5% | 100% and 99.5% | met |
 | mutants | 85% of 30, 70% of 20 | 93% and 95% | 93% and 95% | met |
-| scan | 16 chains, chain 15 on ring_clk | 737 to 739 flops and 127 | 737 to 738 flops and 127, shifted on the routed netlist | met |
+| scan | 16 chains, chain 15 on ring_clk; `scan_en` within 4 ns against each clock in shift | 737 to 739 flops and 127; `scan_en` untimed | 737 to 738 flops and 127, shifted on the routed netlist; `scan_en` setup +3,859.4 ps (SS), hold +6.1 ps (FF) | met |
 | reset | no register unknown after reset | RTL and routed netlist | RTL and routed netlist | met |
 | view read-back | own check | passed | one row of 64 outside its band (model 8.5 ps pessimistic on the core_clk minimum period, SS, no drivers) | open |
 
@@ -125,6 +126,7 @@ every result is rebuilt from the committed files.
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make checks` | the quick own checks (netlist shares, utilization, scan shift, reset from unknown) |
 | `make paths` | failing or near ends of a layout stage by path class |
+| `make scan-enable-slacks` | the worst setup and hold from `scan_en` to each clock in shift mode, on a sign-off run's parasitics |
 | `make timer-table` | sign-off's reported paths beside the flow timer's slack at the same ends |
 | `make census` | cells and area of the routed netlist by origin (synthesis, repair, hold, tree, ports) and hold chains by the pin they end at |
 | `make views` | hand-off views into `build/views/`; `make views-check` reads them back and `make abstract` compares the abstract with release 1.2's |
