@@ -262,8 +262,9 @@ bench run that is to cover it.
      - medium
      - Retire hold, rule 10, says that no hold is seen after both resets.
        Started together at their minimum lengths, the ring reset (40 ns)
-       ends before the core reset (53.3 ns at 1.2 GHz, 49.2 ns at 1.3 GHz), and a CONTROL write in the
-       first ring cycle after it is taken. The hold is then set again and is
+       ends before the core reset (53.3 ns at 1.2 GHz, 49.2 ns at
+       1.3 GHz), and a CONTROL write in the first ring cycle after it is
+       taken. The hold is then set again and is
        seen once the core reset ends. Rule 9 speaks only of a bit that is
        still set, and not of one written during the core reset.
      - Rule 10 says that a write after the ring reset sets the hold again.
